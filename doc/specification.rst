@@ -1,0 +1,298 @@
+Kuching-DRE specification
+=========================
+
+Kuching-DRE runs one compiled DFA pattern over a stream of rows and replaces
+every match by a string R. Eight identical tiles run the DFA speculatively on
+32-byte chunks, one chunk each, so that together they take eight bytes per
+cycle. An always-on top joins their results, decides the matches in stream
+order and writes the rows out through two staging SRAMs. What you see at the
+ports and registers is given in the interface document (Kuching-DRE interface);
+this document describes how the engine does it and why it is sized as it is.
+Sizes come from package ``dre_pkg``.
+
+Windows and chunks
+------------------
+
+The top takes the input beats in order and places each beat that is not a null
+beat into the open window. A window has 32 beat slots, and chunk k holds slots
+4k to 4k + 3, so tile k takes chunk k. Beats keep their lanes: a byte never
+moves to another lane, and a lane whose keep bit is 0 is a hole that every
+unit skips. A row may start at any beat.
+
+The open window is started in the tiles when it is full, or when it holds at
+least one beat and no beat is added to it in the current cycle. In both cases
+the tiles must be free (at least 32 cycles since the last start) and the
+credits below must allow it. Because a partial window waits while the tiles are
+busy, a source with short gaps still fills whole windows, and a finished row
+leaves as soon as the input pauses, whatever follows it. Every window takes
+exactly 32 cycles in the tiles, full or not.
+
+Tile pipeline
+-------------
+
+Each tile keeps two tables in flip-flops: the byte-class table (256 entries of
+4 bits) and the transition table (``NSTATES`` by 16 entries of next state,
+start mark and end mark). Its pipeline has these steps.
+
+1. The chunk buffer has two halves of four beats. One fills from the arm bus
+   while the other is processed.
+2. Slot c of the processing half is read in cycle c. Its byte selects a class,
+   which is registered.
+3. The class selects a column of the transition table, which is registered and
+   fans out to every tracker.
+4. Tracker i starts the chunk in state i and steps once per slot. A row-start
+   beat sets every tracker to state 0 before its slot 0, and a hole leaves the
+   state unchanged. The tracker's two marks are written into the mark store
+   with the byte, its keep bit and the row-end flag.
+5. After slot 31 the final states are registered as the mapping vector.
+6. When the true start state s returns, the tile sends its 32 slots, one per
+   cycle, with tracker s's marks.
+
+The mark store has 48 entries, written and read in slot order across windows.
+An entry written for slot c is overwritten 48 slots later, which is at the
+earliest 13 cycles after the latest time at which its window is read out, so
+the true start state may arrive up to 13 cycles after the mapping vector. The
+cycle budget below uses 9.
+
+Composition and carry
+---------------------
+
+A mapping vector M gives, for each start state, the state at the end of the
+chunk. Composition is (A after B)[i] = A[B[i]]. A chunk that holds a row start
+has a constant vector, because every tracker is set to 0 there, so composition
+needs no special case for rows and the carried state needs no row-start select.
+
+``compose`` is an up-sweep tree of seven compositions in three levels:
+M1 after M0, M3 after M2, M5 after M4 and M7 after M6; then the two halves; then
+F for the whole window. ``carry`` holds the state c at the end of the previous
+window and updates it in one cycle, c <= F[c], which is the engine's only
+single-cycle loop. The true start of tile k is the state after chunks 0 to
+k - 1: s0 = c, s1 = M0[c], s2 = (M1 after M0)[c] and s4 = (M3 to M0)[c] in the
+carry cycle, then s3 = M2[s2], s5 = M4[s4], s6 = (M5 after M4)[s4] and
+s7 = M6[s6] in the next, with at most two chained selects. The carry is
+cleared by the tile reset.
+
+Cycle budget
+~~~~~~~~~~~~
+
+Cycles count from the cycle in which the tile registers its mapping vector.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - Mapping vector registered in the tile (``map_valid`` at its port)
+   * - 1
+     - Clamp, then spine to the mid-arm register
+   * - 2
+     - Spine to the tree's input register
+   * - 3 to 5
+     - Three composition levels
+   * - 6
+     - Carry update, with s0, s1, s2 and s4
+   * - 7
+     - s3, s5, s6 and s7
+   * - 8
+     - Spine to the mid-arm register (``ts_valid`` at the tile port)
+   * - 9
+     - True-start register in the tile
+
+The requirement allows 11 cycles, so two are spare. An assertion in the tile
+checks on every window that ``ts_valid`` comes within 10 cycles of
+``map_valid``.
+
+Staging path
+------------
+
+All eight tiles send their slots in the same cycles, so the top receives eight
+byte streams side by side. Slot c of tile k is byte c mod 8 of ring word
+4k + c / 8 of the window. Every eighth cycle eight words complete together, one
+per tile, and form a group. The staging path reorders them into stream order,
+decides the matches and writes the rows out.
+
+Ring and bank rule
+~~~~~~~~~~~~~~~~~~
+
+The two ``fakeram_256x64`` SRAMs form a ring of 16 windows of 32 words. Word
+4k + j of window w is in bank k mod 2 at address {w mod 16, k / 2, j}, so the
+bank is the chunk parity. At full rate the write side and the read side each
+need one word per cycle, which uses every port cycle of both banks.
+
+A group brings four words for each bank, and the next group can come 8 cycles
+later. The write side holds the group and writes each word in a cycle in which
+the read side does not use that word's bank. When the words still pending for a
+bank equal the cycles left before the next group can arrive, that bank is
+reserved for writes and the read side waits. A group is therefore always
+written before the next one arrives, whatever the read side does. The read side
+gets at least four cycles of each bank in every eight, which is its full rate
+in stream order and also when it skips every word of one bank. The read side
+does not read a word of a group that is still being written.
+
+Mark store
+~~~~~~~~~~
+
+The stitch must see the marks in stream order, and the SRAM words have no spare
+bits, so a flip-flop mark store beside the ring holds, for each word, its eight
+start marks, eight end marks, eight keep bits and the row-end flag. It holds
+three windows (96 words) and is written a group at a time.
+
+Stitch and decision queue
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``stitch`` reads the mark store one word per cycle in stream order, once the
+whole window has arrived, and applies the candidate rules of the interface
+document. It decides the fate of every start mark: matched when an end mark
+closes its candidate, dropped otherwise. A fate can be decided up to 256 byte
+positions after its start. Each word goes into the decision queue (64 entries)
+with its marks, keep bits, row-end flag and the fates of its start marks. The
+fate of a candidate that is still open when its word is queued is written into
+that entry later. The read side does not pass an entry with an undecided start.
+Because a candidate is decided within 33 words and the queue has 64 entries,
+the stitch can always reach the word that decides it.
+
+Read side
+~~~~~~~~~
+
+The read side takes queue entries in order and replays the candidate rules
+with the fates known. A byte inside a matched candidate at offset o from its
+first byte is replaced by R[o] when o is below ``RLEN`` and deleted otherwise.
+After the last byte of a match, the rest of R, if any, is sent before the next
+byte, and the read side pauses its ring reads meanwhile. Every other byte is
+copied. A word from which nothing is copied is not read from the ring, so the
+read side catches up after a long match. Because a byte never gives more than
+one output byte unless R is longer than its match, rows whose replacements do
+not lengthen them pass at one word per cycle.
+
+The output packer joins the bytes into full beats, ends each row with
+``m_axis_tlast``, and sends an empty row as one beat with ``m_axis_tkeep`` of 0.
+
+Credits
+~~~~~~~
+
+``dispatch`` starts a window only when all of these hold.
+
+* The ring has a free window. A window is freed when the read side has passed
+  its last word.
+* The words of the windows started before the last two that the stitch has not
+  yet read number at most 48, and the queue has at least as many free entries.
+
+The second rule protects the mark store. Window n reuses the mark store slot of
+window n - 3, and its first group is written 58 cycles after its start. When
+window n starts, the stitch still has at most 48 words of window n - 3 and
+earlier to read, all of them present, and room in the queue for all of them, so
+it reads them without stopping before they are overwritten. At full rate the
+stitch has 18 words of window n - 3 left, so the rule never slows a full-rate
+stream.
+
+Register port and crossings
+---------------------------
+
+``regs`` synchronizes ``reg_req`` into ``clk`` with two flip-flops. The address,
+write flag and write data are held stable by the handshake, so the ``clk``
+domain samples them once the synchronized request is seen (a qualified
+crossing). The ``clk`` domain performs the access, holds its read data in a
+register and raises an acknowledge level, which is synchronized into
+``reg_clk`` and drives ``reg_ack``. ``reg_rdata`` is loaded in ``reg_clk`` from
+the held read data once the synchronized acknowledge is seen. The acknowledge
+falls the same way after the request falls.
+
+Table writes go from ``regs`` to every tile over the arm buses. A table write
+request that has reached the ``clk`` domain holds ``s_axis_tready`` at 0 until
+it has been performed or refused, and it is performed only when the engine is
+idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - ``rst_n`` into ``clk`` and ``reg_clk``
+     - Reset synchronizer, two flip-flops each
+   * - ``reg_req`` into ``clk``
+     - Two-flip-flop synchronizer
+   * - ``reg_we``, ``reg_addr``, ``reg_wdata`` into ``clk``
+     - Qualified by the synchronized request
+   * - Acknowledge into ``reg_clk``
+     - Two-flip-flop synchronizer
+   * - Read data into ``reg_clk``
+     - Qualified by the synchronized acknowledge
+   * - ``pwr_off_req`` and ``pwr_sw_good`` into ``clk``
+     - Two-flip-flop synchronizers
+
+BIST
+----
+
+``bist`` runs March C- on both SRAMs at once: up or down, write 0; up, read 0
+and write 1; up, read 1 and write 0; down, read 0 and write 1; down, read 1 and
+write 0; read 0. That is ten operations per word, 2,560 cycles, with all-zero
+and all-one words. While it runs it owns the SRAM ports. A fault in a bank sets
+that bank's fail bit.
+
+Power sequencer and clamps
+--------------------------
+
+``pwrseq`` follows the handshake of the interface document. Its outputs drive
+the tiles' clock gates (one ICG per tile, whose test enable is ``test_mode``),
+the tile reset and ``iso_n``. Every tile output, scan outputs included, passes
+an AND gate in the top that forces it to 0 while ``iso_n`` is 0; ``test_mode``
+holds the clamps open. The clamps are ``AND2x2`` cells instantiated in a
+wrapper, so that the UPF and the clamp check can name them.
+
+The power-up order is: tile clocks on with the tile reset held for 16 cycles,
+clamps released, tile reset released in the next cycle, ``pwr_tiles_ready``
+raised. The power-down order is: input stopped at a row boundary, engine
+drained to idle, ``pwr_tiles_ready`` dropped, clamps set, tile reset held for 4
+cycles with the clocks running, clocks stopped, ``pwr_off_ack`` raised.
+
+Scan
+----
+
+The design is full scan, and each chain stays inside one tile or inside the
+top, as in "S/390 G5 CMOS microprocessor diagnostics" (IBM Journal of Research
+and Development, vol. 43, 1999), section "Design for test and diagnosis". The
+RTL has the scan ports, with ``scan_out`` tied to 0 until the flow stitches the
+chains. The flow swaps each flip-flop for its scan twin and stitches chains by
+location. The ASAP7 scan flip-flop has only an inverted output, so the chains
+invert. Chain counts are set from both levels' flip-flop counts so that chains
+within a level differ by at most one flip-flop and the two levels' lengths are
+within 5% of each other. A chain that changes clock does so through a lockup
+latch.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - ``NSTATES``
+     - 16
+     - Planned; 12 to 20 is accepted, set at trial synthesis
+   * - Tile mark store
+     - 48 slots
+     - 32 slots plus the return latency
+   * - Ring
+     - 16 windows, 512 words
+     - Two ``fakeram_256x64``
+   * - Top mark store
+     - 3 windows, 96 words
+     - Covers the 58-cycle latency from start to first write (see Credits)
+   * - Decision queue
+     - 64 entries
+     - Longest match of 33 words, plus room for the stitch to run ahead
+   * - Longest match
+     - 256 byte positions
+     - Decided within 33 words, inside the queue
+
+Deviations
+----------
+
+* The longest match is 256 byte positions, not unbounded. A longer candidate is
+  dropped with its bytes kept and counted in ``DROPPED``.
+* The carry update has no row-start select, because a chunk with a row start
+  already has a constant mapping vector.
+* The board must keep ``pwr_sw_good`` high while the tiles are ready.

@@ -1,0 +1,62 @@
+# Kuching-DRE top (kuching_dre), always-on on VDD, with eight dre_tile blocks: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 34000                    # ceiling: twice the top's own estimate of 17,000 cells
+
+[limits]
+ir_drop_pct = 1.6                # the top's share of 2.4% (3% of 0.7 V at 1.25 times the heaviest load); the tile has 0.8%
+
+[routing]
+top_layer = "M7"                 # top signals on M1 to M7
+top_supply_layer = "M9"          # grids to M8 and M9, bumps on M9
+
+[power]
+macro_mw.fakeram_256x64 = 4.0    # 4 mW per staging SRAM
+
+# Clocks: scan shift first, so that no shift clock is held to a functional period.
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0                  # scan shift at 200 MHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "tiles_off"]
+period_ns = 0.888                # 1.125 GHz core clock (888 ps, 1.126 GHz)
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func", "tiles_off"]
+period_ns = 4.0                  # 250 MHz register port clock, asynchronous to clk
+uncertainty_ns = [0.008, 0.027]
+
+# Port budgets in the functional modes. Scan ports are budgeted by the specification, not here.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func", "tiles_off"]
+input_ns = [0.0, 0.4]            # 400 ps on the streams
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func", "tiles_off"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["func", "tiles_off"]
+input_ns = [0.0, 2.0]            # 2.0 ns on the register port
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[goal]]
+figure = "bench_bytes_per_kcycle"  # FIGURE bytes_per_kcycle from the workload run
+min = 8000                         # eight bytes a cycle, sustained
