@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. A second set of cases came from a
+later reading of the plan and the requirements. Each row gives the failing case
+as it was shown, its severity, what the design does about it, and the testbench
+run or flow run that covers it. Run names are those of the top-level testbench
+(``+test=NAME``) unless stated otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The eight tiles complete words 4k + j together. With banks split by
+       word parity the stream-order read side gets one word in eight cycles,
+       and the rate falls to 1 to 4.3 bytes per cycle.
+     - Serious
+     - Banks by chunk parity. The write side holds the group of eight words and
+       writes each word in a cycle when the read side is not using its bank.
+     - ``workload`` (``bytes_per_kcycle``), and an RTL assertion that no
+       group is overwritten before it has been written
+   * - R2
+     - The stitch must see byte 31 of chunk 0 before byte 0 of chunk 1, but
+       the marks arrive transposed and the SRAM words have no spare bits.
+     - Serious
+     - A flip-flop mark store of three windows beside the ring, read in stream
+       order by the stitch, and a decision queue to the read side. Credits
+       protect both.
+     - ``literal`` (matches across chunk and window boundaries), ``random``,
+       and RTL assertions on the mark store and the queue
+   * - R3
+     - With position-by-position replacement, ``a cat.`` with R ``kitten``
+       leaves as ``a kit.``
+     - Serious
+     - The whole of R replaces each match. The tail of R is sent after the
+       match's last byte while ring reads pause.
+     - ``literal``, ``r32`` (R of 32 bytes on one-byte matches)
+   * - R4
+     - About 5 KB of buffering lets an engine that sustains 6 bytes per cycle
+       at its output take input at 8 for 2,500 cycles.
+     - Serious
+     - The rate counts input bytes of the middle rows over the cycles between
+       their output TLASTs, over at least 100,000 bytes.
+     - ``workload``, and a planted slow read side that the figure catches
+   * - R5
+     - A 200-byte quoted field under a 128-byte limit is never replaced,
+       although the requirements set no limit.
+     - Serious
+     - The longest match is 256 byte positions, stated as a deviation, and
+       ``DROPPED`` counts longer candidates.
+     - ``long_match`` (255, 256 and 257 positions)
+   * - R6
+     - Closing a window only when no beat is offered never fires when the
+       engine stalls itself, so a power-down drain never ends, and one-byte
+       rows fill a row-length FIFO.
+     - Serious
+     - A partial window starts whenever the tiles are free and no beat joins
+       it in that cycle, whatever the reason. Row flags travel with the beats.
+     - ``short_rows``, ``power``
+   * - R7
+     - A sequencer that reads ``pwr_sw_good`` as a level releases the clamps
+       too early. One that waits for an edge never powers up after ``rst_n``.
+     - Serious
+     - A four-phase handshake with a defined order, and ``rst_n`` puts the
+       sequencer in the off state.
+     - ``power``, ``reset``, and the four-state power-down simulation
+   * - R8
+     - Tables written while the tiles are off are lost, and rows then run on
+       cleared tables with no error.
+     - Serious
+     - Table writes are refused unless the tiles are ready and the engine is
+       idle. The tile reset clears ``LOADED``, which ``s_axis_tready`` needs.
+     - ``power``, ``regs``
+   * - R9
+     - A BIST start during a long row loses the row or fails a good SRAM.
+     - Moderate
+     - BIST starts only when the engine is idle, else ``BIST_REFUSED``, and
+       input is held while it runs.
+     - ``regs``
+   * - R10
+     - The tile drops 1.8% and the top 1.6%. Each passes 2.4% alone, but the
+       cells see 4.25% at 1.25 times the heaviest load.
+     - Serious
+     - The locked limits split the drop: 0.8% in the tile and 1.6% in the
+       top.
+     - Static IR in the sign-off run of each level
+   * - R11
+     - A literal pattern on random text leaves most trackers idle, so power
+       and IR are measured under the heaviest load.
+     - Serious
+     - The workload sends random bytes through a table in which every
+       transition changes state, with matches longer than R.
+     - ``workload`` activity in the power check of both levels
+   * - R12
+     - Four chains per tile cannot match the top's chain length within 1%,
+       and the top's flop count moves with every change.
+     - Moderate
+     - Chain counts are set at trial synthesis. Chains within a level differ
+       by at most one flop, and the levels lie within 5%.
+     - The floorplan and scan check, and the scan shift simulation
+   * - R13
+     - A tile outline sized from synthesized cells at 58% ends at 62 to 70%
+       once scan, the clock tree and repair are added.
+     - Moderate
+     - The outline is sized from a trial run with scan and margins.
+     - The utilization check on the final tile database
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With R empty and matches on chunks 1, 3, 5 and 7, the read side skips
+       the odd chunks after a stall and reads bank 0 for 16 cycles, so a write
+       group for bank 0 cannot be written before the next group replaces it.
+     - Serious
+     - A bank is reserved for writes when its pending words equal the cycles
+       left before the next group can arrive. The read side waits meanwhile.
+     - ``skip_odd`` with output stalls, and the RTL assertion of R1
+   * - S2
+     - Table and R writes were accepted while rows were still in flight, so
+       a finished row waiting behind a stalled output ran on the new tables.
+     - Serious
+     - Table, R and ``RLEN`` writes are performed only when the engine is
+       idle, and each clears ``LOADED``.
+     - ``regs``
+   * - S3
+     - A finished row is held when the next row's first beat follows at once
+       and then the source pauses, because the window never closes.
+     - Serious
+     - The start rule looks at every cycle, not only the cycle after a row
+       end, so the window starts at the pause.
+     - ``short_rows`` (row A, one beat of row B, then a pause)
+   * - S4
+     - Row ends had no marker of their own, so a row that filled a window
+       exactly waited for the next row, and empty rows disappeared.
+     - Serious
+     - The row end travels with its beat through the tile and the mark store.
+       An empty row is a beat of its own and leaves as one beat with
+       ``m_axis_tkeep`` of 0.
+     - ``short_rows``, ``every_length``
+   * - S5
+     - One idle cycle after each 288-byte row closes the next window after 4
+       beats, so tile 0 works alone and the rate falls to 4.5 bytes per
+       cycle.
+     - Serious
+     - A partial window waits while the tiles are busy and starts early only
+       when they are free.
+     - ``rate_gap`` (``gap_bytes_per_kcycle``)
