@@ -165,3 +165,89 @@ Second review
      - A partial window waits while the tiles are busy and starts early only
        when they are free.
      - ``rate_gap`` (``gap_bytes_per_kcycle``)
+
+Review of the specification
+---------------------------
+
+The specification changed the plan in places (beats keep their lanes, the top
+mark store holds three windows, the carry has no row-start select), so it was
+reviewed the same way, against the requirements only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A source sending one beat every 40 cycles fills the 16 ring windows with
+       one-beat windows of an undecided candidate. The beat that decides it
+       waits in the open window, which can never start.
+     - Serious
+     - A partial window without a row end needs two free ring windows, so the
+       last one is kept for a full or row-ending window.
+     - ``short_rows`` (slow source phase)
+   * - A2
+     - Empty beat slots of partial windows, if queued, fill the 64-entry queue
+       before a candidate is decided, and if counted as positions, drop a
+       200-byte match.
+     - Serious
+     - Empty slots carry no positions and are not queued. A ring window is
+       freed once stitched and passed by the read side.
+     - ``short_rows``, ``rate_gap``
+   * - A3
+     - ``IDLE`` defined by bytes never rises after a row that is wholly
+       deleted, and rises early while an empty row is in flight.
+     - Moderate
+     - ``IDLE`` is defined by rows and windows in flight.
+     - ``regs``, ``power``
+   * - A4
+     - Offsets counted in positions turn ``ab`` across a hole with R ``XYZ``
+       into ``XZ``.
+     - Moderate
+     - Offsets count kept bytes, and the tail starts at R[m] for a match of m
+       kept bytes.
+     - ``short_rows`` (sparse keep)
+   * - A5
+     - Stale chunk-buffer bytes in hole slots pass the released clamps as
+       unknowns after power-up.
+     - Moderate
+     - A hole gives 0 on ``out_byte``, ``out_start`` and ``out_end``, and the
+       tile reset clears every output.
+     - Four-state power-down simulation
+   * - A6
+     - A ``CTRL`` write of ``BIST_START`` also wrote ``LOADED``, and clearing
+       ``LOADED`` mid-row stopped input for good.
+     - Moderate
+     - ``BIST_START`` leaves ``LOADED`` alone, and clearing ``LOADED`` needs an
+       idle engine.
+     - ``regs``
+   * - A7
+     - A start in lane 7 followed by beats that keep lanes 0 to 6 is decided
+       after 34 words, not 33.
+     - Minor
+     - Sizes corrected to 34 words, still inside 64 entries. Rule 1 applies
+       only at a kept byte.
+     - ``long_match``
+   * - A8
+     - Counted from the tracker update, the budget was 10 cycles, not 9.
+     - Minor
+     - The window end is defined at the tracker update, and the tile asserts
+       ``ts_valid`` at most 9 cycles after ``map_valid``.
+     - Tile assertion in every run
+   * - A9
+     - Refusal and collision rules left outcomes open (``RLEN`` of 0x40,
+       ``TRANS`` bit 7, writes to read-only registers, power-off at the start
+       of a row, ``rst_n`` mid-row).
+     - Minor
+     - Each outcome is stated in the interface document.
+     - ``regs``, ``reset``
+   * - A10
+     - Rows whose length is not a multiple of 8 cannot reach 8 bytes per
+       cycle, because each beat takes a cycle.
+     - Minor
+     - Stated as a deviation. The rate holds for rows in whole beats.
+     - ``every_length`` (``input_stall_cycles``)

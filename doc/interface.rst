@@ -212,8 +212,10 @@ Rate
 ~~~~
 
 With ``m_axis_tready`` held at 1 and rows of 256 bytes or more sent in whole
-beats, whose replacements do not lengthen them, the engine sustains eight
-input bytes per cycle. The testbench measures it as ``bytes_per_kcycle``: 1000
+beats (every beat of 8 bytes, so the row length is a multiple of 8), whose
+replacements do not lengthen them, the engine sustains eight input bytes per
+cycle. Each beat takes one cycle, so a row whose last beat is partial loses
+only the unused lanes of that beat (a 257-byte row takes 33 cycles). The testbench measures it as ``bytes_per_kcycle``: 1000
 times the input bytes of the second to the second-to-last row, divided by the
 cycles between the output ``m_axis_tlast`` of the first row and that of the
 second-to-last row, over at least 100,000 bytes. The goal is 8000.
@@ -245,12 +247,18 @@ handled in order, with these rules applied in this order:
 3. If the byte has an end mark and a candidate is open, the candidate closes
    as a match that runs from its first byte to this byte.
 
+Rule 1 is applied only at a kept byte, so a candidate that is still open when
+its row ends is dropped by the row end and not counted.
+
 At the end of a row an open candidate is dropped with its bytes kept. A byte
 with both marks and no earlier open candidate is a one-byte match. An end mark
 with no open candidate does nothing.
 
 Each match is replaced by the whole of R, which can be shorter than, as long as
-or longer than the match. All bytes outside matches are copied unchanged.
+or longer than the match. All bytes outside matches are copied unchanged. In
+terms of bytes, the n-th kept byte of a match (counting from 0) becomes R[n]
+when n is below ``RLEN`` and is deleted otherwise, and after the match's last
+kept byte the rest of R, from R[m] for a match of m kept bytes, follows.
 
 The longest match is 256 byte positions, which is 256 bytes for rows sent in
 full beats. This is a deviation from a requirement that every match be
@@ -357,8 +365,9 @@ Write-only registers read as 0. The ``STATUS`` bits mean:
    * - ``LOADED``
      - The tables are declared complete, so input can be accepted
    * - ``IDLE``
-     - Every accepted byte has left on ``m_axis``, no input row is half
-       accepted, and BIST is not running
+     - The last beat of every accepted row has been taken on ``m_axis``, no
+       input row is half accepted, no window is in flight, and BIST is not
+       running
    * - ``BIST_BUSY``
      - BIST is running
    * - ``BIST_DONE``
@@ -384,9 +393,18 @@ ready. Otherwise it is refused and sets ``ERROR.TABLE_REFUSED``. Each performed
 write clears ``LOADED``, so input stays blocked from the first write until you
 set ``LOADED`` again. A ``TRANS`` write whose next state is ``NSTATES`` or more
 in any byte, or an ``RLEN`` write above 32, is refused and sets
-``ERROR.BAD_VALUE``. A write of 1 to ``CTRL.LOADED`` is refused while the tiles
-are not ready and sets ``ERROR.TABLE_REFUSED``. A tile reset clears
-``LOADED``.
+``ERROR.BAD_VALUE``. A tile reset clears ``LOADED``.
+
+A ``CTRL`` write with ``BIST_START`` at 1 starts BIST, or is refused, and
+leaves ``LOADED`` unchanged. A ``CTRL`` write with ``BIST_START`` at 0 writes
+``LOADED``. Setting ``LOADED`` is refused while the tiles are not ready, and
+clearing it is refused while the engine is not idle. Both refusals set
+``ERROR.TABLE_REFUSED`` and change nothing.
+
+A refused write sets every ``ERROR`` bit whose rule it breaks. Bits 31:6 of an
+``RLEN`` write are ignored, and the value in bits 5:0 is checked. Bit 7 of each
+``TRANS`` byte is ignored. Writes to the read-only registers ``ID``,
+``STATUS`` and ``DROPPED`` are ignored without an error.
 
 Any access to an address that is not in the table sets ``ERROR.BAD_ADDRESS``;
 a read of it returns 0. A ``TRANS`` address for a state of ``NSTATES`` or more
@@ -425,6 +443,18 @@ Requests that meet
        are switched off and ``LOADED`` is cleared
    * - Two ``ERROR`` bits set in one cycle, or a set and a clear of the same
      - Each bit is set; a set wins over a clear in the same cycle
+   * - The synchronized ``pwr_off_req`` is first seen in the cycle a beat that
+       starts a row is offered
+     - The order is free: the beat is accepted and its row finished before
+       the power-off, or it waits until the tiles are ready again
+   * - ``pwr_off_req`` rises while the tiles are being powered up
+     - The power-up completes, ``pwr_tiles_ready`` rises, and the power-off
+       follows at once
+   * - ``BIST_START``, ``Rn`` or ``RLEN`` written while the tiles are off
+     - Performed if the engine is idle, as the rules above say; the tiles are
+       not needed for them
+   * - ``rst_n`` cuts a row and the source goes on sending it
+     - The first beat after the reset starts a new row
 
 Power handshake
 ---------------
@@ -614,12 +644,14 @@ A beat that is not written in a window is empty.
   has no marks.
 * ``map_valid`` is 1 for one cycle, in cycle n + 37, with the final state of
   every tracker.
-* The top returns the true start state with ``ts_valid`` in cycle n + 37 + 8.
-  The tile then sends slot c with ``out_valid`` in cycle n + 37 + 8 + 2 + c,
-  for c = 0 to 31, with the marks of tracker ``ts_state``.
-* The mark store holds 48 slots. ``ts_valid`` must arrive no later than 10
-  cycles after ``map_valid``; an assertion in the tile checks this for every
-  window.
+* The tile sends slot c with ``out_valid`` in cycle m + 2 + c, for c = 0 to
+  31, where m is the cycle of ``ts_valid``, with the marks of tracker
+  ``ts_state``. The top gives ``ts_valid`` 8 cycles after ``map_valid``. The
+  requirement's bound of 11 cycles from window end to true start allows at most
+  9, and an assertion in the tile checks that bound on every window.
+* For a hole, ``out_byte``, ``out_start`` and ``out_end`` are 0. An unwritten
+  beat gives 8 slots with ``out_keep`` and ``out_row_end`` at 0. The mapping
+  vector and every output are 0 after the tile reset until the first window.
 
 A ``tbl_we`` in cycle n writes the addressed word by cycle n + 2. The top only
 writes tables while no window is in the tile. The tile reset clears the tables

@@ -22,7 +22,11 @@ unit skips. A row may start at any beat.
 The open window is started in the tiles when it is full, or when it holds at
 least one beat and no beat is added to it in the current cycle. In both cases
 the tiles must be free (at least 32 cycles since the last start) and the
-credits below must allow it. Because a partial window waits while the tiles are
+credits below must allow it. A partial window that holds no row end also needs
+two free ring windows, so that the last free ring window is kept for a window
+that is full or ends a row. Without that margin a slow source (one beat per
+window) could fill the ring with windows of an undecided candidate while the
+beat that decides it waits in the open window. Because a partial window waits while the tiles are
 busy, a source with short gaps still fills whole windows, and a finished row
 leaves as soon as the input pauses, whatever follows it. Every window takes
 exactly 32 cycles in the tiles, full or not.
@@ -75,7 +79,8 @@ cleared by the tile reset.
 Cycle budget
 ~~~~~~~~~~~~
 
-Cycles count from the cycle in which the tile registers its mapping vector.
+The window ends at the clock edge at which the trackers register their state
+after the window's last slot (cycle 0). Cycles count from there.
 
 .. list-table::
    :header-rows: 1
@@ -83,24 +88,26 @@ Cycles count from the cycle in which the tile registers its mapping vector.
    * - Cycle
      - Step
    * - 0
-     - Mapping vector registered in the tile (``map_valid`` at its port)
+     - Trackers hold their final states
    * - 1
-     - Clamp, then spine to the mid-arm register
+     - Mapping vector registered in the tile (``map_valid`` at its port)
    * - 2
+     - Clamp, then spine to the mid-arm register
+   * - 3
      - Spine to the tree's input register
-   * - 3 to 5
+   * - 4 to 6
      - Three composition levels
-   * - 6
-     - Carry update, with s0, s1, s2 and s4
    * - 7
-     - s3, s5, s6 and s7
+     - Carry update, with s0, s1, s2 and s4
    * - 8
-     - Spine to the mid-arm register (``ts_valid`` at the tile port)
+     - s3, s5, s6 and s7
    * - 9
+     - Spine to the mid-arm register (``ts_valid`` at the tile port)
+   * - 10
      - True-start register in the tile
 
-The requirement allows 11 cycles, so two are spare. An assertion in the tile
-checks on every window that ``ts_valid`` comes within 10 cycles of
+The requirement allows 11 cycles, so one is spare. An assertion in the tile
+checks on every window that ``ts_valid`` comes at most 9 cycles after
 ``map_valid``.
 
 Staging path
@@ -136,7 +143,9 @@ Mark store
 The stitch must see the marks in stream order, and the SRAM words have no spare
 bits, so a flip-flop mark store beside the ring holds, for each word, its eight
 start marks, eight end marks, eight keep bits and the row-end flag. It holds
-three windows (96 words) and is written a group at a time.
+three windows (96 words) and is written a group at a time. A word with no kept
+byte and no row end is an empty beat slot of a partial window. It is not a
+beat, so it carries no byte positions and the stitch does not queue it.
 
 Stitch and decision queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,17 +158,22 @@ positions after its start. Each word goes into the decision queue (64 entries)
 with its marks, keep bits, row-end flag and the fates of its start marks. The
 fate of a candidate that is still open when its word is queued is written into
 that entry later. The read side does not pass an entry with an undecided start.
-Because a candidate is decided within 33 words and the queue has 64 entries,
-the stitch can always reach the word that decides it.
+Because a candidate is decided within 34 queued words (a start in lane 7 and
+beats that keep only lanes 0 to 6) and the queue has 64 entries, the stitch
+can always reach the word that decides it. The queue holds beats only, never
+empty slots, so partial windows do not use it up. A ring window is freed once
+the stitch has finished it and the read side has passed every queued word of
+it.
 
 Read side
 ~~~~~~~~~
 
 The read side takes queue entries in order and replays the candidate rules
-with the fates known. A byte inside a matched candidate at offset o from its
-first byte is replaced by R[o] when o is below ``RLEN`` and deleted otherwise.
-After the last byte of a match, the rest of R, if any, is sent before the next
-byte, and the read side pauses its ring reads meanwhile. Every other byte is
+with the fates known. The n-th kept byte of a matched candidate, counting
+from 0, is replaced by R[n] when n is below ``RLEN`` and deleted otherwise.
+After the last byte of a match of m kept bytes, the rest of R from R[m], if
+any, is sent before the next byte, and the read side pauses its ring reads
+meanwhile. Every other byte is
 copied. A word from which nothing is copied is not read from the ring, so the
 read side catches up after a long match. Because a byte never gives more than
 one output byte unless R is longer than its match, rows whose replacements do
@@ -283,10 +297,10 @@ Sizes
      - Covers the 58-cycle latency from start to first write (see Credits)
    * - Decision queue
      - 64 entries
-     - Longest match of 33 words, plus room for the stitch to run ahead
+     - Longest match of 34 words, plus room for the stitch to run ahead
    * - Longest match
      - 256 byte positions
-     - Decided within 33 words, inside the queue
+     - Decided within 34 words, inside the queue
 
 Deviations
 ----------
@@ -296,3 +310,6 @@ Deviations
 * The carry update has no row-start select, because a chunk with a row start
   already has a constant mapping vector.
 * The board must keep ``pwr_sw_good`` high while the tiles are ready.
+* Beats keep their lanes, so a row whose last beat is partial takes a whole
+  cycle for it. The rate of eight bytes per cycle holds for rows sent in whole
+  beats. A 257-byte row takes 33 cycles (7.8 bytes per cycle).
