@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-NSTATES = 16
+NSTATES = 20
 NCLASSES = 16
 RMAX = 32
 MATCH_POSITIONS = 256

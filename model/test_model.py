@@ -138,14 +138,14 @@ def test_tile_row_start_on_a_hole():
     assert (slots[8].keep, slots[9].keep) == (0, 1)
     chunk[1].row_start = 0
     map_vector, _ = dm.run_tile(cat_tables(), chunk, 1)
-    assert map_vector == [2, 2, 2] + [0] * 13
+    assert map_vector == [2, 2, 2] + [0] * (dm.NSTATES - 3)
 
 
 def test_tile_trackers_and_marks():
     chunk = [dm.ChunkBeat(0x61, 0x01), None, None, dm.ChunkBeat(0x74 << 56, 0x80, row_end=1)]
     map_vector, slots = dm.run_tile(cat_tables(), chunk, 1)
     assert map_vector[:3] == [0, 0, 0]
-    assert dm.pack_map([0, 2, 0] + [0] * 13) == 0x20
+    assert dm.pack_map([0, 2, 0] + [0] * (dm.NSTATES - 3)) == 2 << dm.state_width(dm.NSTATES)
     assert [(s.byte, s.keep) for s in slots if s.keep] == [(0x61, 1), (0x74, 1)]
     assert (slots[31].start, slots[31].end, slots[31].row_end) == (0, 1, 1)
     assert sum(s.row_end for s in slots) == 1

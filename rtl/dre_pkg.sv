@@ -3,7 +3,7 @@
 package dre_pkg;
 
   // DFA
-  localparam int NSTATES = 16;
+  localparam int NSTATES = 20;
   localparam int SW = $clog2(NSTATES);
   localparam int NCLASSES = 16;
   localparam int CW = 4;
