@@ -187,16 +187,16 @@ reviewed the same way, against the requirements only.
        one-beat windows of an undecided candidate. The beat that decides it
        waits in the open window, which can never start.
      - Serious
-     - A partial window without a row end needs two free ring windows, so the
-       last one is kept for a full or row-ending window.
+     - The ring is allocated in units of 8 words, so a one-beat window takes
+       one unit and a candidate's 34 beats fit in the ring's 64 units.
      - ``short_rows`` (slow source phase)
    * - A2
      - Empty beat slots of partial windows, if queued, fill the 64-entry queue
        before a candidate is decided, and if counted as positions, drop a
        200-byte match.
      - Serious
-     - Empty slots carry no positions and are not queued. A ring window is
-       freed once stitched and passed by the read side.
+     - Empty slots carry no positions and are not queued or written to the
+       ring.
      - ``short_rows``, ``rate_gap``
    * - A3
      - ``IDLE`` defined by bytes never rises after a row that is wholly

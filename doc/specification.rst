@@ -22,11 +22,7 @@ unit skips. A row may start at any beat.
 The open window is started in the tiles when it is full, or when it holds at
 least one beat and no beat is added to it in the current cycle. In both cases
 the tiles must be free (at least 32 cycles since the last start) and the
-credits below must allow it. A partial window that holds no row end also needs
-two free ring windows, so that the last free ring window is kept for a window
-that is full or ends a row. Without that margin a slow source (one beat per
-window) could fill the ring with windows of an undecided candidate while the
-beat that decides it waits in the open window. Because a partial window waits while the tiles are
+credits below must allow it. Because a partial window waits while the tiles are
 busy, a source with short gaps still fills whole windows, and a finished row
 leaves as soon as the input pauses, whatever follows it. Every window takes
 exactly 32 cycles in the tiles, full or not.
@@ -66,15 +62,21 @@ chunk. Composition is (A after B)[i] = A[B[i]]. A chunk that holds a row start
 has a constant vector, because every tracker is set to 0 there, so composition
 needs no special case for rows and the carried state needs no row-start select.
 
-``compose`` is an up-sweep tree of seven compositions in three levels:
-M1 after M0, M3 after M2, M5 after M4 and M7 after M6; then the two halves; then
-F for the whole window. ``carry`` holds the state c at the end of the previous
-window and updates it in one cycle, c <= F[c], which is the engine's only
-single-cycle loop. The true start of tile k is the state after chunks 0 to
-k - 1: s0 = c, s1 = M0[c], s2 = (M1 after M0)[c] and s4 = (M3 to M0)[c] in the
-carry cycle, then s3 = M2[s2], s5 = M4[s4], s6 = (M5 after M4)[s4] and
-s7 = M6[s6] in the next, with at most two chained selects. The carry is
-cleared by the tile reset.
+``compose`` builds the prefixes of the window with two composition units in
+four cycles. In the first cycle one unit forms P2 = M1 after M0 and the other
+M3 after M2. In the next three cycles the first unit forms P4, P6 and F from the
+previous prefix and the second unit's last pair, while the second unit forms M5
+after M4 and then M7 after M6. This is the up-sweep of a three-level tree with
+its right spine computed serially, and it needs two units where a full tree
+needs seven. At 20 states a unit is 20 selects of 20 states by 5 bits, so the
+full tree alone would exceed the top's cell ceiling.
+
+``carry`` holds the state c at the end of the previous window and updates it in
+one cycle, c <= F[c], which is the engine's only single-cycle loop. In the same
+cycle the true starts are formed from c with at most two chained selects:
+s0 = c, s1 = M0[c], s2 = P2[c], s3 = M2[P2[c]], s4 = P4[c], s5 = M4[P4[c]],
+s6 = P6[c] and s7 = M6[P6[c]]. The carry is cleared by the tile reset. The maps
+and prefixes are held in clock-gated registers, loaded once per window.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -95,12 +97,10 @@ after the window's last slot (cycle 0). Cycles count from there.
      - Clamp, then spine to the mid-arm register
    * - 3
      - Spine to the tree's input register
-   * - 4 to 6
-     - Three composition levels
-   * - 7
-     - Carry update, with s0, s1, s2 and s4
+   * - 4 to 7
+     - Composition: P2 and M3 after M2, then P4, P6 and F
    * - 8
-     - s3, s5, s6 and s7
+     - Carry update and every true start s0 to s7
    * - 9
      - Spine to the mid-arm register (``ts_valid`` at the tile port)
    * - 10
@@ -122,10 +122,17 @@ decides the matches and writes the rows out.
 Ring and bank rule
 ~~~~~~~~~~~~~~~~~~
 
-The two ``fakeram_256x64`` SRAMs form a ring of 16 windows of 32 words. Word
-4k + j of window w is in bank k mod 2 at address {w mod 16, k / 2, j}, so the
-bank is the chunk parity. At full rate the write side and the read side each
-need one word per cycle, which uses every port cycle of both banks.
+The two ``fakeram_256x64`` SRAMs form a ring of 512 words, allocated in units
+of 8 words, which hold two chunks (2m and 2m + 1) of one window. A window takes
+only the units that its beats reach, directly after the previous window's, so a
+window of one beat takes one unit and a full window four. Word 4k + j of a
+window whose first unit is u is in bank k mod 2 at address {u + k / 2, j}
+(unit number modulo 64), so the bank is the chunk parity. Allocating by unit
+rather than by window keeps a slow source from filling the ring with one-beat
+windows while the read side waits for a candidate that only a later window can
+decide: a candidate is decided within 34 beats, which take at most 34 units of
+the ring's 64. At full rate the write side and the read side each need one word
+per cycle, which uses every port cycle of both banks.
 
 A group brings four words for each bank, and the next group can come 8 cycles
 later. The write side holds the group and writes each word in a cycle in which
@@ -161,9 +168,10 @@ that entry later. The read side does not pass an entry with an undecided start.
 Because a candidate is decided within 34 queued words (a start in lane 7 and
 beats that keep only lanes 0 to 6) and the queue has 64 entries, the stitch
 can always reach the word that decides it. The queue holds beats only, never
-empty slots, so partial windows do not use it up. A ring window is freed once
-the stitch has finished it and the read side has passed every queued word of
-it.
+empty slots, so partial windows do not use it up. An entry is offered to the
+read side 34 cycles after it is queued. By then a candidate that opened in it
+has been decided at full rate, so the read side does not stop at it and lose
+cycles it cannot win back.
 
 Read side
 ~~~~~~~~~
@@ -187,8 +195,8 @@ Credits
 
 ``dispatch`` starts a window only when all of these hold.
 
-* The ring has a free window. A window is freed when the read side has passed
-  its last word.
+* The ring has four free units. A unit is freed when the read side has
+  passed its last word.
 * The words of the windows started before the last two that the stitch has not
   yet read number at most 48, and the queue has at least as many free entries.
 
@@ -273,6 +281,18 @@ invert. Chain counts are set from both levels' flip-flop counts so that chains
 within a level differ by at most one flip-flop and the two levels' lengths are
 within 5% of each other. A chain that changes clock does so through a lockup
 latch.
+
+Storage and clock gating
+------------------------
+
+Every control and pipeline flip-flop has a synchronous reset. Storage arrays
+whose words are always written before they are read (the tile's chunk buffer,
+the top mark store, the decision queue, the group buffer and the composition
+registers) have no reset, and each word is loaded through its own clock gate
+(``dre_clock_gate``, test enable from ``test_mode``) instead of a hold
+multiplexer per flip-flop. The tables are reset, because the tile reset must
+clear them, and are gated the same way. This keeps the storage near one cell per
+bit.
 
 Sizes
 -----
