@@ -184,7 +184,7 @@ only matter for the longest match (see below).
 
 ``s_axis_tready`` is 0 while any of these holds:
 
-* ``rst_n`` is low, or the ``clk`` domain has not yet left reset;
+* the ``clk`` domain is in reset (see "Resets");
 * ``pwr_tiles_ready`` is 0, or the ``LOADED`` bit is 0;
 * BIST is running;
 * a power-off is draining the engine and the current row has ended;
@@ -503,8 +503,12 @@ sequencer. It acts alone during every power cycle. It clears the tables and the
 tile pipelines, and in the top only ``LOADED`` and the carried DFA state. It is
 held for at least 16 ``clk`` cycles with the tile clocks running.
 
-No port accepts a transfer while the logic behind it is in reset:
-``s_axis_tready`` and ``reg_ack`` stay 0 and ``m_axis_tvalid`` stays 0.
+A domain is in reset from at most 3 of its clock cycles after ``rst_n`` falls
+until 3 of its clock cycles after ``rst_n`` rises, because ``rst_n`` passes the
+domain's synchronizer first. No port accepts a transfer while the logic behind
+it is in reset: ``s_axis_tready``, ``reg_ack`` and ``m_axis_tvalid`` stay 0. A
+beat accepted in the cycles between the fall of ``rst_n`` and the start of the
+reset is lost with the reset, like every row in flight.
 
 Tile ports
 ----------
