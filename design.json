@@ -77,7 +77,8 @@
   "spec": "doc/specification.rst",
   "model": "model/dre_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "dre_tile"
   ],
   "platform": "asap7",
   "flow": {

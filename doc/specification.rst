@@ -162,9 +162,11 @@ whole window has arrived, and applies the candidate rules of the interface
 document. It decides the fate of every start mark: matched when an end mark
 closes its candidate, dropped otherwise. A fate can be decided up to 256 byte
 positions after its start. Each word goes into the decision queue (64 entries)
-with its marks, keep bits, row-end flag and the fates of its start marks. The
-fate of a candidate that is still open when its word is queued is written into
-that entry later. The read side does not pass an entry with an undecided start.
+with its marks, keep bits, row-end flag and the fates of its start marks. A
+start that is still open when its word is queued is queued as matched, and the
+entry's undecided flag is set. The flag is cleared when the candidate matches;
+if it is dropped instead, the read side masks that start off. The read side does
+not pass an entry whose candidate is still open.
 Because a candidate is decided within 34 queued words (a start in lane 7 and
 beats that keep only lanes 0 to 6) and the queue has 64 entries, the stitch
 can always reach the word that decides it. The queue holds beats only, never
@@ -286,13 +288,18 @@ Storage and clock gating
 ------------------------
 
 Every control and pipeline flip-flop has a synchronous reset. Storage arrays
-whose words are always written before they are read (the tile's chunk buffer,
-the top mark store, the decision queue, the group buffer and the composition
-registers) have no reset, and each word is loaded through its own clock gate
-(``dre_clock_gate``, test enable from ``test_mode``) instead of a hold
-multiplexer per flip-flop. The tables are reset, because the tile reset must
-clear them, and are gated the same way. This keeps the storage near one cell per
-bit.
+in the top whose words are always written before they are read (the mark
+store, the decision queue, the group buffer, the read side's buffers and the
+composition registers) have no reset. Each is loaded through clock gates
+(``dre_clock_gate``, test enable from ``test_mode``) on a word or a group of
+words instead of a hold multiplexer per flip-flop, which keeps the top's storage
+near one cell per bit. The staging path has 98 such gates.
+
+The tile uses few gates because each gated clock slows simulation of the eight
+tiles: one for each table, one per chunk-buffer beat and one per group of eight
+mark-store entries, 16 in all, with a load enable per word inside. The tables
+and the mark store are cleared by the tile reset, with their gates open during
+reset.
 
 Sizes
 -----

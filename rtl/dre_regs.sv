@@ -5,6 +5,7 @@ module dre_regs import dre_pkg::*; (
   input  logic              rst_n,
   input  logic              reg_clk,
   input  logic              reg_rst_n,
+  input  logic              test_mode,
   input  logic              reg_req,
   input  logic              reg_we,
   input  logic [15:0]       reg_addr,
@@ -81,7 +82,10 @@ module dre_regs import dre_pkg::*; (
   logic trans_value_bad;
   logic rlen_value_bad;
   logic table_write;
-  logic blocking_write;
+  logic string_write;
+  logic bist_write;
+  logic loaded_write;
+  logic needs_idle;
 
   assign is_id = access_addr == 16'h0000;
   assign is_ctrl = access_addr == 16'h0001;
@@ -103,20 +107,26 @@ module dre_regs import dre_pkg::*; (
   end
 
   assign rlen_value_bad = access_data[5:0] > 6'(RMAX);
+
   assign table_write = access_write && (is_class || is_trans);
-  assign blocking_write = access_write && (is_class || is_trans || is_r || is_rlen || (is_ctrl && access_data[1]));
+  assign string_write = access_write && (is_r || is_rlen);
+  assign bist_write = access_write && is_ctrl && access_data[1];
+  assign loaded_write = access_write && is_ctrl && !access_data[1];
+  assign needs_idle = table_write || string_write || bist_write || (loaded_write && !access_data[0]);
 
   assign idle = axis_empty && dispatch_empty && splice_empty && !bist_busy;
 
-  // Capture, decode, settle, perform and acknowledge. A blocking write raises
-  // write_pending in the settle cycle and reads idle in the next one, by which time
-  // a beat taken in the settle cycle is already counted.
+  // Capture, decode, settle, perform and acknowledge. A write that needs the
+  // engine idle raises write_pending in the settle cycle and reads idle in the
+  // next one, by which time a beat taken in the settle cycle is already counted.
+  logic capture;
+
+  assign capture = access_state == WAIT_REQUEST && request_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_state <= WAIT_REQUEST;
       access_write <= 1'b0;
-      access_addr <= '0;
-      access_data <= '0;
       write_pending <= 1'b0;
       ack_level <= 1'b0;
     end else begin
@@ -124,13 +134,11 @@ module dre_regs import dre_pkg::*; (
         WAIT_REQUEST: begin
           if (request_seen) begin
             access_write <= reg_we;
-            access_addr <= reg_addr;
-            access_data <= reg_wdata;
             access_state <= DECODE;
           end
         end
         DECODE: begin
-          write_pending <= blocking_write;
+          write_pending <= needs_idle;
           access_state <= SETTLE;
         end
         SETTLE: begin
@@ -151,87 +159,137 @@ module dre_regs import dre_pkg::*; (
     end
   end
 
+  // Take the address and data once
+  // The handshake holds them stable, so they need no capture each cycle.
+  logic access_clk;
+
+  dre_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_mode),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_addr <= reg_addr;
+    access_data <= reg_wdata;
+  end
+
+  // Decide the write
+  logic perform;
+  logic table_refused;
+  logic bist_refused;
+  logic value_bad;
+  logic write_done;
+
+  assign perform = access_state == PERFORM;
+  assign table_refused = ((table_write || string_write) && !idle) || (table_write && !tiles_ready)
+                         || (loaded_write && access_data[0] && !tiles_ready)
+                         || (loaded_write && !access_data[0] && !idle);
+  assign bist_refused = bist_write && !idle;
+  assign value_bad = (access_write && is_trans && trans_value_bad) || (access_write && is_rlen && rlen_value_bad);
+  assign write_done = perform && access_write && !table_refused && !bist_refused && !value_bad;
+
   // Read data
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else if (access_state == PERFORM) begin
-      read_data <= '0;
-      if (!access_write) begin
-        case (1'b1)
-          is_id:      read_data <= ID_VALUE;
-          is_ctrl:    read_data <= {31'b0, loaded};
-          is_status:  read_data <= {24'b0, power_off, bist_fail, bist_done, bist_busy, idle, loaded, tiles_ready};
-          is_error:   read_data <= {28'b0, error};
-          is_dropped: read_data <= {16'b0, dropped_count};
-          is_rlen:    read_data <= {26'b0, r_len};
-          is_r:       read_data <= r_words[access_addr[2:0]];
-          default:    read_data <= '0;
-        endcase
-      end
+  logic read_clk;
+
+  dre_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (perform),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= '0;
+    if (!access_write) begin
+      case (1'b1)
+        is_id:      read_data <= ID_VALUE;
+        is_ctrl:    read_data <= {31'b0, loaded};
+        is_status:  read_data <= {24'b0, power_off, bist_fail, bist_done, bist_busy, idle, loaded, tiles_ready};
+        is_error:   read_data <= {28'b0, error};
+        is_dropped: read_data <= {16'b0, dropped_count};
+        is_rlen:    read_data <= {26'b0, r_len};
+        is_r:       read_data <= r_words[access_addr[2:0]];
+        default:    read_data <= '0;
+      endcase
     end
   end
 
-  // Writes and errors
-  logic perform_write;
-  logic engine_idle_write;
-  logic table_ready;
+  // Store R words behind gates open in reset
+  for (genvar word = 0; word < 8; word++) begin : gen_r_word
+    logic word_enable;
+    logic word_clk;
 
-  assign perform_write = access_state == PERFORM && access_write;
-  assign engine_idle_write = perform_write && idle;
-  assign table_ready = tiles_ready && !trans_value_bad;
+    assign word_enable = (write_done && is_r && access_addr[2:0] == 3'(word)) || !rst_n;
 
+    dre_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_enable),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    logic [31:0] stored;
+
+    always_ff @(posedge word_clk) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= access_data;
+      end
+    end
+
+    assign r_words[word] = stored;
+  end
+
+  // Perform the write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded <= 1'b0;
       bist_start <= 1'b0;
-      r_words <= '0;
       r_len <= '0;
       tbl_we <= 1'b0;
       tbl_addr <= '0;
       tbl_data <= '0;
     end else begin
-      bist_start <= perform_write && is_ctrl && access_data[1] && idle;
-      tbl_we <= engine_idle_write && ((is_class && tiles_ready) || (is_trans && table_ready));
+      bist_start <= write_done && bist_write;
+      tbl_we <= write_done && table_write;
       tbl_addr <= is_class ? {3'b000, access_addr[4:0]} : 8'h20 + access_addr[7:0];
       tbl_data <= access_data;
-      if (engine_idle_write && is_r) begin
-        r_words[access_addr[2:0]] <= access_data;
-      end
-      if (engine_idle_write && is_rlen && !rlen_value_bad) begin
+      if (write_done && is_rlen) begin
         r_len <= access_data[5:0];
       end
       if (!tile_rst_n) begin
         loaded <= 1'b0;
-      end else if (engine_idle_write && (is_r || (is_rlen && !rlen_value_bad) || (is_class && tiles_ready)
-                                         || (is_trans && table_ready))) begin
+      end else if (write_done && (table_write || string_write)) begin
         loaded <= 1'b0;
-      end else if (perform_write && is_ctrl) begin
-        loaded <= access_data[0] && tiles_ready;
+      end else if (write_done && loaded_write) begin
+        loaded <= access_data[0];
       end
     end
   end
 
+  // Set and clear error bits
+  // Every bit whose rule the access breaks is set, and a set wins over a clear.
+  logic [3:0] error_set;
+  logic [3:0] error_clear;
+
+  always_comb begin
+    error_set = '0;
+    error_set[ERROR_TABLE_REFUSED] = table_refused;
+    error_set[ERROR_BIST_REFUSED] = bist_refused;
+    error_set[ERROR_BAD_ADDRESS] = !known_address;
+    error_set[ERROR_BAD_VALUE] = value_bad;
+  end
+
+  assign error_clear = (access_write && is_error) ? access_data[3:0] : 4'b0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error <= '0;
-    end else if (access_state == PERFORM) begin
-      if (access_write && is_error) begin
-        error <= error & ~access_data[3:0];
-      end
-      if (!known_address) begin
-        error[ERROR_BAD_ADDRESS] <= 1'b1;
-      end
-      if (access_write && ((is_trans && trans_value_bad) || (is_rlen && rlen_value_bad))) begin
-        error[ERROR_BAD_VALUE] <= 1'b1;
-      end
-      if (access_write && (((is_r || is_rlen || table_write) && !idle) || (table_write && !tiles_ready)
-                           || (is_ctrl && access_data[0] && !tiles_ready))) begin
-        error[ERROR_TABLE_REFUSED] <= 1'b1;
-      end
-      if (access_write && is_ctrl && access_data[1] && !idle) begin
-        error[ERROR_BIST_REFUSED] <= 1'b1;
-      end
+    end else if (perform) begin
+      error <= (error & ~error_clear) | error_set;
     end
   end
 
@@ -254,18 +312,33 @@ module dre_regs import dre_pkg::*; (
     .data_out (ack_seen)
   );
 
-  // The read data has been stable since the acknowledge level rose, so load it once.
+  // The read data has been stable since the acknowledge level rose, so load it
+  // once, and clear it when the acknowledge falls.
+  logic rdata_enable;
+  logic rdata_clk;
+
+  assign rdata_enable = !ack_seen || !reg_ack || !reg_rst_n;
+
+  dre_clock_gate u_rdata_gate (
+    .clk         (reg_clk),
+    .enable      (rdata_enable),
+    .test_enable (test_mode),
+    .gated_clk   (rdata_clk)
+  );
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       reg_ack <= ack_seen;
-      if (!ack_seen) begin
-        reg_rdata <= '0;
-      end else if (!reg_ack) begin
-        reg_rdata <= read_data;
-      end
+    end
+  end
+
+  always_ff @(posedge rdata_clk) begin
+    if (!reg_rst_n || !ack_seen) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= read_data;
     end
   end
 

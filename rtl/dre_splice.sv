@@ -5,6 +5,7 @@ module dre_splice
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   // tile streams
   input  logic [NTILES-1:0]     slot_valid,
   input  logic [NTILES*8-1:0]   slot_byte,
@@ -36,7 +37,6 @@ module dre_splice
 );
 
   localparam int WORDS = WINDOW_BEATS;
-  localparam int STITCH_MARGIN = 48;
   localparam int RING_UNITS = RING_WINDOWS * WORDS / 8;
 
   logic                    group_load;
@@ -73,9 +73,9 @@ module dre_splice
   logic [7:0]              push_keep;
   logic                    push_row_end;
   logic                    push_window_end;
+  logic                    push_open;
   logic                    fate_write;
   logic [5:0]              fate_entry;
-  logic [2:0]              fate_lane;
   logic                    open;
   logic [5:0]              open_entry;
 
@@ -103,14 +103,14 @@ module dre_splice
   logic [6:0]              unsized;
   logic [8:0]              ring_claim;
   logic [6:0]              behind;
-  logic [6:0]              unread;
-  logic [6:0]              queue_free;
+  logic [6:0]              queue_used;
   logic                    ring_credit;
   logic                    stitch_credit;
 
   dre_splice_write u_write (
     .clk,
     .rst_n,
+    .test_mode,
     .slot_valid,
     .slot_byte,
     .slot_keep,
@@ -140,6 +140,7 @@ module dre_splice
   dre_splice_marks u_marks (
     .clk,
     .rst_n,
+    .test_mode,
     .group_load,
     .group_index,
     .group_slot,
@@ -160,6 +161,7 @@ module dre_splice
   dre_splice_stitch u_stitch (
     .clk,
     .rst_n,
+    .test_mode,
     .window_written,
     .mark_slot,
     .mark_word,
@@ -178,9 +180,9 @@ module dre_splice
     .push_keep,
     .push_row_end,
     .push_window_end,
+    .push_open,
     .fate_write,
     .fate_entry,
-    .fate_lane,
     .open,
     .open_entry,
     .dropped
@@ -189,15 +191,16 @@ module dre_splice
   dre_splice_queue u_queue (
     .clk,
     .rst_n,
+    .test_mode,
     .push,
     .push_match,
     .push_end,
     .push_keep,
     .push_row_end,
     .push_window_end,
+    .push_open,
     .fate_write,
     .fate_entry,
-    .fate_lane,
     .open,
     .open_entry,
     .full            (queue_full),
@@ -215,6 +218,7 @@ module dre_splice
   dre_splice_read u_read (
     .clk,
     .rst_n,
+    .test_mode,
     .head_ready,
     .head_match,
     .head_end,
@@ -241,6 +245,7 @@ module dre_splice
   dre_splice_pack u_pack (
     .clk,
     .rst_n,
+    .test_mode,
     .in_valid        (out_valid),
     .in_bytes        (out_bytes),
     .in_mask         (out_mask),
@@ -276,23 +281,22 @@ module dre_splice
   assign ring_claim = {2'b0, write_base - ring_head} + {unsized, 2'b0} + 9'd4;
   assign ring_credit = ring_claim <= 9'(RING_UNITS);
 
-  // Words the stitch still has to read in windows older than the last two started
+  // Words the stitch still has to read in windows older than the last two started must number at most 48
+  // and fit in the free queue entries. With w the stitch word and u the used entries, one such window needs
+  // u <= 32 + w, and two need w >= 16 and u <= w. The compares are solved for u to keep them shallow.
   assign behind = windows_started - stitch_window;
-  assign queue_free = (queue_count + 7'(stitch_holding) >= 7'(QUEUE_DEPTH)) ? 7'd0
-                      : 7'(QUEUE_DEPTH) - queue_count - 7'(stitch_holding);
+  assign queue_used = queue_count + 7'(stitch_holding);
 
   always_comb begin
-    unread = 7'd127;
+    stitch_credit = 1'b0;
     if (behind <= 7'd2) begin
-      unread = '0;
+      stitch_credit = 1'b1;
     end else if (behind == 7'd3) begin
-      unread = 7'(WORDS) - {2'b0, mark_word};
+      stitch_credit = queue_used <= {2'b01, mark_word};
     end else if (behind == 7'd4) begin
-      unread = 7'(2*WORDS) - {2'b0, mark_word};
+      stitch_credit = mark_word[4] && queue_used <= {2'b00, mark_word};
     end
   end
-
-  assign stitch_credit = unread <= 7'(STITCH_MARGIN) && unread <= queue_free;
 
   // Register the credit; dispatches are 32 cycles apart, so one cycle of delay is safe
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@
 module dre_splice_pack (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   // bytes from the read side
   input  logic         in_valid,
   input  logic [63:0]  in_bytes,
@@ -32,17 +33,26 @@ module dre_splice_pack (
   logic                       part_row_end;
   logic                       merge_ready;
   logic [4:0]                 total;
+  logic                       overflow;
+  logic                       flush;
+  logic [7:0]                 held_keep;
+  logic [2*LANES-1:0][7:0]    placed;
   logic [2*LANES-1:0][7:0]    joined;
   logic                       beat_valid;
   logic [63:0]                beat_data;
   logic [7:0]                 beat_keep;
   logic                       beat_last;
-  logic [3:0]                 beat_count;
   logic                       skid_valid;
   logic [63:0]                skid_data;
   logic [7:0]                 skid_keep;
   logic                       skid_last;
   logic                       out_free;
+  logic                       part_load;
+  logic                       held_load;
+  logic                       skid_load;
+  logic                       part_clk;
+  logic                       held_clk;
+  logic                       skid_clk;
 
   function automatic logic [3:0] count_lanes(logic [7:0] bits);
     logic [3:0][1:0] pairs;
@@ -85,68 +95,80 @@ module dre_splice_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_ready) begin
-      part <= compact;
-      part_count <= count_lanes(in_mask);
-      part_row_end <= in_row_end;
-    end
+  assign part_load = in_valid && in_ready;
+
+  dre_clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (part_load),
+    .test_enable (test_mode),
+    .gated_clk   (part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    part <= compact;
+    part_count <= count_lanes(in_mask);
+    part_row_end <= in_row_end;
   end
 
-  // Place the compacted bytes behind the held bytes
+  // Shift the compacted bytes behind the held bytes; the lanes of part past its count are zero
   always_comb begin
-    for (int q = 0; q < 2*LANES; q++) begin
-      joined[q] = (q < LANES && 4'(q) < held_count) ? held[q % LANES] : 8'd0;
-      for (int i = 0; i < LANES; i++) begin
-        if (4'(i) < part_count && 5'(held_count) + 5'(i) == 5'(q)) begin
-          joined[q] = part[i];
-        end
+    placed = {(LANES*8)'(0), part};
+    for (int stage = 0; stage < 4; stage++) begin
+      if (held_count[stage]) begin
+        placed = placed << (8 << stage);
       end
     end
+    for (int q = 0; q < 2*LANES; q++) begin
+      joined[q] = (q < LANES && 4'(q) < held_count) ? held[q % LANES] : placed[q];
+    end
   end
 
-  assign total = {1'b0, held_count} + {1'b0, take ? part_count : 4'd0};
+  // Add the counts without take, which is late, and apply it only at the end
+  assign total = {1'b0, held_count} + {1'b0, part_count};
+  assign overflow = total > 5'd8;
 
   // Send a full beat only once a byte follows it, so that the last beat of a row is never empty
   always_comb begin
-    beat_valid = 1'b0;
-    beat_last = 1'b0;
-    beat_count = 4'd8;
-    beat_data = joined[LANES-1:0];
-    if (merge_ready && row_done) begin
-      beat_valid = 1'b1;
-      beat_last = 1'b1;
-      beat_count = held_count;
-      beat_data = held;
-    end else if (merge_ready && total > 5'd8) begin
-      beat_valid = 1'b1;
-    end
     for (int l = 0; l < LANES; l++) begin
-      beat_keep[l] = 4'(l) < beat_count;
-      if (!beat_keep[l]) begin
-        beat_data[8*l +: 8] = 8'd0;
-      end
+      held_keep[l] = 4'(l) < held_count;
+    end
+    flush = merge_ready && row_done;
+    beat_valid = flush || take && overflow;
+    beat_last = flush;
+    beat_keep = flush ? held_keep : 8'hFF;
+    for (int l = 0; l < LANES; l++) begin
+      beat_data[8*l +: 8] = !row_done ? joined[l] : held_keep[l] ? held[l] : 8'd0;
     end
   end
 
+  // Flush the bytes of an ended row as its last beat in the next cycle, while the next row starts afresh
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count <= '0;
       row_done <= 1'b0;
-    end else if (merge_ready && row_done) begin
+    end else if (flush) begin
       held_count <= take ? part_count : 4'd0;
       row_done <= take && part_row_end;
     end else if (take) begin
-      held_count <= (total > 5'd8) ? 4'(total - 5'd8) : total[3:0];
+      held_count <= overflow ? 4'(total - 5'd8) : total[3:0];
       row_done <= part_row_end;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_ready && row_done) begin
+  assign held_load = flush || take;
+
+  dre_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (test_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (flush) begin
       held <= part;
-    end else if (take) begin
-      held <= (total > 5'd8) ? joined[2*LANES-1:LANES] : joined[LANES-1:0];
+    end else begin
+      held <= overflow ? joined[2*LANES-1:LANES] : joined[LANES-1:0];
     end
   end
 
@@ -180,12 +202,19 @@ module dre_splice_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!out_free && beat_valid) begin
-      skid_data <= beat_data;
-      skid_keep <= beat_keep;
-      skid_last <= beat_last;
-    end
+  assign skid_load = !out_free && beat_valid;
+
+  dre_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_mode),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= beat_data;
+    skid_keep <= beat_keep;
+    skid_last <= beat_last;
   end
 
   assign idle = !part_valid && held_count == '0 && !row_done && !skid_valid;

@@ -5,6 +5,7 @@ module dre_splice_stitch
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   // windows present in the ring and the mark store
   input  logic        window_written,
   // mark store read
@@ -26,9 +27,9 @@ module dre_splice_stitch
   output logic [7:0]  push_keep,
   output logic        push_row_end,
   output logic        push_window_end,
+  output logic        push_open,
   output logic        fate_write,
   output logic [5:0]  fate_entry,
-  output logic [2:0]  fate_lane,
   // open candidate
   output logic        open,
   output logic [5:0]  open_entry,
@@ -42,6 +43,7 @@ module dre_splice_stitch
   logic [6:0]        windows_present;
   logic              window_ready;
   logic              capture;
+  logic              capture_clk;
   logic              word_valid;
   logic [7:0]        word_start;
   logic [7:0]        word_end;
@@ -54,8 +56,6 @@ module dre_splice_stitch
   logic [2:0]        open_lane;
   logic [5:0]        age;
   logic [5:0]        distance;
-  logic [7:0]        starts;
-  logic [7:0]        ends;
   logic [7:0]        limit_hit;
   logic [7:0]        carried_events;
   logic              carried_hit;
@@ -104,31 +104,35 @@ module dre_splice_stitch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      word_start <= mark_start & mark_keep;
-      word_end <= mark_end & mark_keep;
-      word_keep <= mark_keep;
-      word_row_end <= mark_row_end;
-      word_used <= mark_keep != '0 || mark_row_end;
-      word_window_end <= mark_word == mark_last_word;
-    end
+  dre_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    word_start <= mark_start & mark_keep;
+    word_end <= mark_end & mark_keep;
+    word_keep <= mark_keep;
+    word_row_end <= mark_row_end;
+    word_used <= mark_keep != '0 || mark_row_end;
+    word_window_end <= mark_word == mark_last_word;
   end
 
   // Words past the last beat of a window are not queued
   assign word_enqueue = word_used || word_window_end;
   assign word_done = word_valid && (!word_enqueue || !queue_full);
-  assign starts = word_start;
-  assign ends = word_end;
 
-  // Apply the longest-match rule to the open candidate
+  // Apply the longest-match rule to the open candidate. Age counts the words with beats since the
+  // candidate's first word at 8 positions each, so the limit falls in word 32 from the start lane on.
   assign distance = (age >= 6'(AGE_TOP)) ? 6'(AGE_TOP) : age + 6'd1;
 
   always_comb begin
     for (int m = 0; m < LANES; m++) begin
       limit_hit[m] = open && word_keep[m]
                      && (distance == 6'(AGE_TOP) || (distance == 6'(LIMIT_WORDS) && 3'(m) >= open_lane));
-      carried_events[m] = open && (limit_hit[m] || starts[m] || ends[m]);
+      carried_events[m] = open && (limit_hit[m] || word_start[m] || word_end[m]);
     end
   end
 
@@ -140,7 +144,7 @@ module dre_splice_stitch
     for (int m = LANES - 1; m >= 0; m--) begin
       if (carried_events[m]) begin
         carried_hit = 1'b1;
-        carried_match = !limit_hit[m] && !starts[m];
+        carried_match = !limit_hit[m] && !word_start[m];
         carried_limit = limit_hit[m];
       end
     end
@@ -149,12 +153,12 @@ module dre_splice_stitch
   // Decide each start of this word from the next start or end
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      decided[l] = ends[l];
-      matched[l] = ends[l];
+      decided[l] = word_end[l];
+      matched[l] = word_end[l];
       for (int m = LANES - 1; m > l; m--) begin
-        if (!ends[l] && (starts[m] || ends[m])) begin
+        if (!word_end[l] && (word_start[m] || word_end[m])) begin
           decided[l] = 1'b1;
-          matched[l] = !starts[m];
+          matched[l] = !word_start[m];
         end
       end
     end
@@ -163,22 +167,23 @@ module dre_splice_stitch
   always_comb begin
     new_lane = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (starts[l]) begin
+      if (word_start[l]) begin
         new_lane = 3'(l);
       end
     end
-    new_open = (starts & ~decided) != '0 && !word_row_end;
+    new_open = (word_start & ~decided) != '0 && !word_row_end;
   end
 
+  // Queue a start that is still open as matched; the queue masks it off unless its fate comes back matched
   assign push = word_done && word_enqueue;
-  assign push_match = starts & decided & matched;
-  assign push_end = ends;
+  assign push_match = word_start & (decided & matched | ~decided & {LANES{!word_row_end}});
+  assign push_open = new_open;
+  assign push_end = word_end;
   assign push_keep = word_keep;
   assign push_row_end = word_row_end;
   assign push_window_end = word_window_end;
   assign fate_write = word_done && word_used && carried_match;
   assign fate_entry = open_entry;
-  assign fate_lane = open_lane;
 
   // Carry the open candidate to the next word
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module dre_splice_write
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   // tile streams
   input  logic [NTILES-1:0]       slot_valid,
   input  logic [NTILES*8-1:0]     slot_byte,
@@ -47,9 +48,12 @@ module dre_splice_write
   logic [NTILES-1:0][LANES-2:0]       assembly_start;
   logic [NTILES-1:0][LANES-2:0]       assembly_end;
   logic [NTILES-1:0][LANES-2:0]       assembly_keep;
+  logic [NTILES-1:0]                  assembly_used;
   logic [NTILES-1:0][63:0]            buffer_data;
+  logic                               buffer_clk;
   logic [5:0]                         buffer_base;
   logic [4:0]                         window_last;
+  logic [3:0][6:0]                    base_after;
   logic [NTILES-1:0]                  group_used;
   logic [2:0]                         group_top;
   logic [1:0]                         buffer_group;
@@ -58,6 +62,8 @@ module dre_splice_write
   logic [3:0]                         cycles_left;
   logic [1:0]                         bank_write;
   logic [1:0][1:0]                    bank_pick;
+  logic [1:0][BANK_WORDS-1:0]         pick_select;
+  logic [1:0][BANK_WORDS-1:0]         pending_below;
   logic [1:0][2:0]                    bank_count;
   logic [1:0][2:0]                    count_next;
   logic [3:0]                         cycles_next;
@@ -72,7 +78,7 @@ module dre_splice_write
   always_comb begin
     group_top = '0;
     for (int k = 0; k < NTILES; k++) begin
-      group_used[k] = group_keep[k] != '0 || group_row_end[k];
+      group_used[k] = slot_keep[k] || assembly_used[k] || slot_row_end[k];
       if (group_used[k]) begin
         group_top = 3'(k);
       end
@@ -82,6 +88,14 @@ module dre_splice_write
       group_last = {group_top, 2'd0};
     end else if (group_used != '0 && group_top >= window_last[4:2]) begin
       group_last = {group_top, group_index};
+    end
+  end
+
+  // Precompute the ring base after a window of one to four units, which keeps the late slot inputs off
+  // the carry chain
+  always_comb begin
+    for (int units = 0; units < 4; units++) begin
+      base_after[units] = write_base + 7'(units + 1);
     end
   end
 
@@ -102,20 +116,53 @@ module dre_splice_write
       end
       if (slot_count == 5'd31) begin
         write_window <= write_window + 7'd1;
-        write_base <= write_base + 7'(group_last[4:3]) + 7'd1;
+        write_base <= base_after[group_last[4:3]];
         mark_slot <= (mark_slot == 2'd2) ? 2'd0 : mark_slot + 2'd1;
       end
     end
   end
 
-  // Assemble lanes 0 to 6; lane 7 is taken straight from the slot
+  // Assemble lanes 0 to 6 behind one clock gate per lane; lane 7 is taken straight from the slot
+  for (genvar slot_lane = 0; slot_lane < LANES - 1; slot_lane++) begin : g_lane
+    logic lane_enable;
+    logic lane_clk;
+
+    assign lane_enable = slot_in && lane == 3'(slot_lane);
+
+    dre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_enable),
+      .test_enable (test_mode),
+      .gated_clk   (lane_clk)
+    );
+
+    for (genvar tile = 0; tile < NTILES; tile++) begin : g_tile
+      logic [7:0] stored_byte;
+      logic       stored_start;
+      logic       stored_end;
+      logic       stored_keep;
+
+      always_ff @(posedge lane_clk) begin
+        stored_byte <= slot_byte[8*tile +: 8];
+        stored_start <= slot_start[tile];
+        stored_end <= slot_end[tile];
+        stored_keep <= slot_keep[tile];
+      end
+
+      assign assembly_byte[tile][slot_lane] = stored_byte;
+      assign assembly_start[tile][slot_lane] = stored_start;
+      assign assembly_end[tile][slot_lane] = stored_end;
+      assign assembly_keep[tile][slot_lane] = stored_keep;
+    end
+  end
+
+  // Note whether lanes 0 to 6 keep a byte as they come, which keeps a wide OR off the late lane 7 path
   always_ff @(posedge clk) begin
-    if (slot_in && lane != 3'd7) begin
+    if (!rst_n) begin
+      assembly_used <= '0;
+    end else if (slot_in && lane != 3'd7) begin
       for (int k = 0; k < NTILES; k++) begin
-        assembly_byte[k][lane] <= slot_byte[8*k +: 8];
-        assembly_start[k][lane] <= slot_start[k];
-        assembly_end[k][lane] <= slot_end[k];
-        assembly_keep[k][lane] <= slot_keep[k];
+        assembly_used[k] <= (lane != 3'd0 && assembly_used[k]) || slot_keep[k];
       end
     end
   end
@@ -129,7 +176,7 @@ module dre_splice_write
     end
   end
 
-  // Pick the lowest pending word of each bank
+  // Pick the lowest pending word of each bank, also as a one-hot select for the write data
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_pick[b] = '0;
@@ -138,10 +185,18 @@ module dre_splice_write
           bank_pick[b] = 2'(i);
         end
       end
+      pending_below[b][0] = 1'b0;
+      for (int i = 1; i < BANK_WORDS; i++) begin
+        pending_below[b][i] = pending_below[b][i-1] || pending[2*(i-1) + b];
+      end
+      for (int i = 0; i < BANK_WORDS; i++) begin
+        pick_select[b][i] = pending[2*i + b] && !pending_below[b][i];
+      end
     end
   end
 
-  // Reserve a bank when its pending words fill the cycles left; the flag is registered to keep it off the SRAM path
+  // Reserve a bank when its pending words fill the cycles left. The flag is computed a cycle ahead
+  // and registered, which keeps the count and compare off the SRAM address path.
   always_comb begin
     cycles_next = group_load ? 4'(GROUP_CYCLES) : (cycles_left != 4'd0) ? cycles_left - 4'd1 : 4'd0;
     for (int b = 0; b < 2; b++) begin
@@ -175,7 +230,10 @@ module dre_splice_write
       ram_ce[b] = bank_write[b] || read_request[b];
       ram_we[b] = bank_write[b];
       ram_addr[b] = bank_write[b] ? {buffer_base + 6'(bank_pick[b]), buffer_group} : read_address;
-      ram_wdata[b] = buffer_data[2*bank_pick[b] + b];
+      ram_wdata[b] = '0;
+      for (int i = 0; i < BANK_WORDS; i++) begin
+        ram_wdata[b] |= pick_select[b][i] ? buffer_data[2*i + b] : '0;
+      end
       if (bank_write[b]) begin
         written[2*bank_pick[b] + b] = 1'b1;
       end
@@ -187,13 +245,16 @@ module dre_splice_write
   assign window_written = buffer_group == 2'd3 && cycles_left == 4'd1;
 
   // Hold the group until every word is in the ring
-  always_ff @(posedge clk) begin
-    if (group_load) begin
-      for (int k = 0; k < NTILES; k++) begin
-        buffer_data[k] <= {slot_byte[8*k +: 8], assembly_byte[k][6], assembly_byte[k][5],
-                           assembly_byte[k][4], assembly_byte[k][3], assembly_byte[k][2],
-                           assembly_byte[k][1], assembly_byte[k][0]};
-      end
+  dre_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (group_load),
+    .test_enable (test_mode),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    for (int k = 0; k < NTILES; k++) begin
+      buffer_data[k] <= {slot_byte[8*k +: 8], assembly_byte[k]};
     end
   end
 

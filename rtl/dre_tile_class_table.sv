@@ -13,28 +13,33 @@ module dre_tile_class_table import dre_pkg::*; (
 
   localparam int WORDS = 32;
 
-  logic [WORDS-1:0] word_enable;
-  logic [WORDS-1:0] word_clk;
+  logic             table_enable;
+  logic             table_clk;
+  logic [WORDS-1:0] word_load;
+  logic [31:0]      load_data;
   logic [31:0]      class_word [WORDS];
 
-  // Store class words behind one clock gate each, opened during reset so that the reset reaches them
-  for (genvar word = 0; word < WORDS; word++) begin : g_word
-    assign word_enable[word] = (table_write && table_address == 8'(word)) || !rst_n;
+  // Open the table clock for a class write, and during reset so that the reset clears every word
+  assign table_enable = (table_write && table_address < 8'(WORDS)) || !rst_n;
 
-    dre_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (word_enable[word]),
-      .test_enable (test_mode),
-      .gated_clk   (word_clk[word])
-    );
+  dre_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (test_mode),
+    .gated_clk   (table_clk)
+  );
+
+  // Reset loads zeros into every word. Clearing the shared write data instead of each flop keeps one cell per bit.
+  assign load_data = rst_n ? table_data : '0;
+
+  for (genvar word = 0; word < WORDS; word++) begin : g_word
+    assign word_load[word] = (table_write && table_address == 8'(word)) || !rst_n;
 
     logic [31:0] stored;
 
-    always_ff @(posedge word_clk[word]) begin
-      if (!rst_n) begin
-        stored <= '0;
-      end else begin
-        stored <= table_data;
+    always_ff @(posedge table_clk) begin
+      if (word_load[word]) begin
+        stored <= load_data;
       end
     end
 

@@ -21,29 +21,50 @@ module dre_tile_mark_store import dre_pkg::*; (
 );
 
   localparam int POINTER_BITS = $clog2(MARK_SLOTS);
+  localparam int GROUP_ENTRIES = 8;
+  localparam int GROUP_BITS = $clog2(GROUP_ENTRIES);
+  localparam int GROUPS = MARK_SLOTS / GROUP_ENTRIES;
   localparam int WINDOW_SLOTS = CHUNK_BEATS * 8;
   localparam int COUNT_BITS = $clog2(WINDOW_SLOTS);
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [MARK_SLOTS-1:0]   read_select;
-  logic [MARK_SLOTS-1:0]   entry_enable;
-  logic [MARK_SLOTS-1:0]   entry_clk;
+  logic [GROUPS-1:0]       group_enable;
+  logic [GROUPS-1:0]       group_clk;
+  logic [MARK_SLOTS-1:0]   entry_load;
   logic [7:0]              entry_byte [MARK_SLOTS];
   logic [MARK_SLOTS-1:0]   entry_keep;
   logic [MARK_SLOTS-1:0]   entry_row_end;
   logic [NSTATES-1:0]      entry_start [MARK_SLOTS];
   logic [NSTATES-1:0]      entry_end [MARK_SLOTS];
 
-  // Store entries behind one clock gate each, opened during reset so that the reset reaches them
-  for (genvar entry = 0; entry < MARK_SLOTS; entry++) begin : g_entry
-    assign entry_enable[entry] = (write && write_pointer == POINTER_BITS'(entry)) || !rst_n;
+  // Gate each group of entries, opened during reset so that the reset clears it
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    assign group_enable[group] = (write && write_pointer[POINTER_BITS-1:GROUP_BITS] == (POINTER_BITS-GROUP_BITS)'(group)) || !rst_n;
 
     dre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_enable[entry]),
+      .enable      (group_enable[group]),
       .test_enable (test_mode),
-      .gated_clk   (entry_clk[entry])
+      .gated_clk   (group_clk[group])
     );
+  end
+
+  // Reset loads zeros into every entry, through the shared write data as in the tables
+  logic [7:0]         load_byte;
+  logic               load_keep;
+  logic               load_row_end;
+  logic [NSTATES-1:0] load_start;
+  logic [NSTATES-1:0] load_end;
+
+  assign load_byte = rst_n ? write_byte : '0;
+  assign load_keep = rst_n && write_keep;
+  assign load_row_end = rst_n && write_row_end;
+  assign load_start = rst_n ? write_start : '0;
+  assign load_end = rst_n ? write_end : '0;
+
+  for (genvar entry = 0; entry < MARK_SLOTS; entry++) begin : g_entry
+    assign entry_load[entry] = (write && write_pointer == POINTER_BITS'(entry)) || !rst_n;
 
     logic [7:0]         stored_byte;
     logic               stored_keep;
@@ -51,19 +72,13 @@ module dre_tile_mark_store import dre_pkg::*; (
     logic [NSTATES-1:0] stored_start;
     logic [NSTATES-1:0] stored_end;
 
-    always_ff @(posedge entry_clk[entry]) begin
-      if (!rst_n) begin
-        stored_byte <= '0;
-        stored_keep <= 1'b0;
-        stored_row_end <= 1'b0;
-        stored_start <= '0;
-        stored_end <= '0;
-      end else begin
-        stored_byte <= write_byte;
-        stored_keep <= write_keep;
-        stored_row_end <= write_row_end;
-        stored_start <= write_start;
-        stored_end <= write_end;
+    always_ff @(posedge group_clk[entry / GROUP_ENTRIES]) begin
+      if (entry_load[entry]) begin
+        stored_byte <= load_byte;
+        stored_keep <= load_keep;
+        stored_row_end <= load_row_end;
+        stored_start <= load_start;
+        stored_end <= load_end;
       end
     end
 

@@ -15,10 +15,12 @@ module dre_tile_trans_table import dre_pkg::*; (
   localparam int WORDS = 4 * NSTATES;
   localparam int FIRST_ADDRESS = 32;
 
-  logic [WORDS-1:0]        word_enable;
-  logic [WORDS-1:0]        word_clk;
-  logic [4*ENTRY_BITS-1:0] trans_word [WORDS];
+  logic                    table_enable;
+  logic                    table_clk;
+  logic [WORDS-1:0]        word_load;
   logic [4*ENTRY_BITS-1:0] write_word;
+  logic [4*ENTRY_BITS-1:0] load_word;
+  logic [4*ENTRY_BITS-1:0] trans_word [WORDS];
 
   // Keep the next state, start and end of each byte
   always_comb begin
@@ -27,24 +29,27 @@ module dre_tile_trans_table import dre_pkg::*; (
     end
   end
 
-  // Store transition words behind one clock gate each, opened during reset so that the reset reaches them
-  for (genvar word = 0; word < WORDS; word++) begin : g_word
-    assign word_enable[word] = (table_write && table_address == 8'(FIRST_ADDRESS + word)) || !rst_n;
+  // Open the table clock for a transition write, and during reset so that the reset clears every word
+  assign table_enable = (table_write && table_address >= 8'(FIRST_ADDRESS) && table_address < 8'(FIRST_ADDRESS + WORDS)) || !rst_n;
 
-    dre_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (word_enable[word]),
-      .test_enable (test_mode),
-      .gated_clk   (word_clk[word])
-    );
+  dre_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (test_mode),
+    .gated_clk   (table_clk)
+  );
+
+  // Reset loads zeros into every word. Clearing the shared write data instead of each flop keeps one cell per bit.
+  assign load_word = rst_n ? write_word : '0;
+
+  for (genvar word = 0; word < WORDS; word++) begin : g_word
+    assign word_load[word] = (table_write && table_address == 8'(FIRST_ADDRESS + word)) || !rst_n;
 
     logic [4*ENTRY_BITS-1:0] stored;
 
-    always_ff @(posedge word_clk[word]) begin
-      if (!rst_n) begin
-        stored <= '0;
-      end else begin
-        stored <= write_word;
+    always_ff @(posedge table_clk) begin
+      if (word_load[word]) begin
+        stored <= load_word;
       end
     end
 

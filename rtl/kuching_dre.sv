@@ -97,6 +97,7 @@ module kuching_dre import dre_pkg::*; (
     .rst_n          (core_rst_n),
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst_n),
+    .test_mode      (test_mode),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
@@ -136,6 +137,7 @@ module kuching_dre import dre_pkg::*; (
   dre_axis_in u_axis_in (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tkeep   (s_axis_tkeep),
     .s_axis_tlast   (s_axis_tlast),
@@ -326,43 +328,45 @@ module kuching_dre import dre_pkg::*; (
   logic            window_valid;
   logic [MAPW-1:0] map_window;
   logic [MAPW-1:0] map_0;
-  logic [MAPW-1:0] map_01;
-  logic [MAPW-1:0] map_0123;
   logic [MAPW-1:0] map_2;
   logic [MAPW-1:0] map_4;
-  logic [MAPW-1:0] map_45;
   logic [MAPW-1:0] map_6;
+  logic [MAPW-1:0] prefix_2;
+  logic [MAPW-1:0] prefix_4;
+  logic [MAPW-1:0] prefix_6;
 
   // Tiles run in lockstep, so tile 0 stands for all.
   dre_compose u_compose (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .map_valid    (map_valid[0]),
     .map_vector   (map_vector),
     .window_valid (window_valid),
     .map_window   (map_window),
     .map_0        (map_0),
-    .map_01       (map_01),
-    .map_0123     (map_0123),
     .map_2        (map_2),
     .map_4        (map_4),
-    .map_45       (map_45),
-    .map_6        (map_6)
+    .map_6        (map_6),
+    .prefix_2     (prefix_2),
+    .prefix_4     (prefix_4),
+    .prefix_6     (prefix_6)
   );
 
   dre_carry u_carry (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .tile_rst_n   (tile_reset_n),
+    .test_mode    (test_mode),
     .window_valid (window_valid),
     .map_window   (map_window),
     .map_0        (map_0),
-    .map_01       (map_01),
-    .map_0123     (map_0123),
     .map_2        (map_2),
     .map_4        (map_4),
-    .map_45       (map_45),
     .map_6        (map_6),
+    .prefix_2     (prefix_2),
+    .prefix_4     (prefix_4),
+    .prefix_6     (prefix_6),
     .ts_valid     (ts_valid),
     .ts_state     (ts_state)
   );
@@ -381,6 +385,7 @@ module kuching_dre import dre_pkg::*; (
   dre_splice u_splice (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .slot_valid    (slot_valid),
     .slot_byte     (slot_byte),
     .slot_keep     (slot_keep),
