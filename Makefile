@@ -1,0 +1,116 @@
+# Kuching-DRE build
+
+THREADS ?= 8
+ASAP7_VTS ?= LVT RVT SLVT
+SLVT_MAX_PCT ?= 28
+
+# cells kept out of synthesis and repair
+# The kit bars its smallest sizes, and DFFHQx4 and DFFASRHQN have no scan twin.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*
+
+TILE_DESIGN ?= designs/dre_tile.json
+TILE_SDC ?= constraints/dre_tile.sdc
+TILE_PACKAGE ?= rtl/dre_pkg.sv
+TILE_BUILD ?= build/dre_tile
+TILE_HEIGHT_UM ?=
+
+export FLOW_DIR := $(CURDIR)/flow
+export THREADS ASAP7_VTS DONT_USE_CELLS TILE_SDC TILE_PACKAGE
+
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+TIMED = /usr/bin/time -f "stage time: %e s wall, %M kB peak memory"
+DESIGN_KEY = $(shell python3 flow/common/design.py $(1) $(2))
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-gplace tile-place tile-check tile-ir tile-early test-check-floorplan ci ci-tile ci-tile-early ci-floorplan
+
+# write a stamp of input contents, touched only when they change
+# $(1) files, $(2) settings
+define stamp
+	@mkdir -p $(@D)/logs
+	@new=$@.new.$$$$; md5sum $(1) > $$new || { rm -f $$new; exit 1; }; echo 'settings: $(2)' >> $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
+endef
+
+T := $(TILE_BUILD)
+TILE_ENV = BUILD_DIR=$(T) TILE_HEIGHT_UM=$(TILE_HEIGHT_UM)
+TILE_SETTINGS = $(ASAP7_VTS) $(DONT_USE_CELLS) height=$(TILE_HEIGHT_UM)
+
+# synthesis
+$(T)/1_synth.md5: FORCE
+	$(call stamp,$(TILE_DESIGN) $(call DESIGN_KEY,$(TILE_DESIGN),files) flow/common/synth.tcl flow/common/cell_report.py,$(ASAP7_VTS) $(SLVT_MAX_PCT) $(DONT_USE_CELLS))
+
+$(T)/1_synth.v: $(T)/1_synth.md5
+	@echo "== tile synthesis"
+	DESIGN_TOP=$(call DESIGN_KEY,$(TILE_DESIGN),top) \
+	DESIGN_FILES="$(call DESIGN_KEY,$(TILE_DESIGN),files)" \
+	CLOCK_PERIOD_PS=$(call DESIGN_KEY,$(TILE_DESIGN),period_ps) \
+	SYNTH_DIR=$(T) $(TIMED) yosys -q -l $(T)/logs/1_synth.log -c flow/common/synth.tcl
+	python3 flow/common/cell_report.py $@ $(T)/1_synth_cells.rpt --slvt-max-pct $(SLVT_MAX_PCT)
+
+# floorplan, pins, taps and scan flops
+$(T)/2_floorplan.md5: $(T)/1_synth.v FORCE
+	$(call stamp,$(T)/1_synth.v flow/common/setup.tcl flow/common/scan.tcl flow/tile/floorplan.tcl,$(TILE_SETTINGS))
+
+$(T)/2_floorplan.odb: $(T)/2_floorplan.md5
+	@echo "== tile floorplan"
+	$(TILE_ENV) $(TIMED) $(OPENROAD) -log $(T)/logs/2_floorplan.log flow/tile/floorplan.tcl
+
+# power grid
+$(T)/3_pdn.md5: $(T)/2_floorplan.odb FORCE
+	$(call stamp,$(T)/2_floorplan.odb flow/common/setup.tcl flow/tile/pdn.tcl,$(TILE_SETTINGS))
+
+$(T)/3_pdn.odb: $(T)/3_pdn.md5
+	@echo "== tile power grid"
+	$(TILE_ENV) $(TIMED) $(OPENROAD) -log $(T)/logs/3_pdn.log flow/tile/pdn.tcl
+
+# global placement and scan stitch
+$(T)/4_gplace.md5: $(T)/3_pdn.odb FORCE
+	$(call stamp,$(T)/3_pdn.odb $(TILE_SDC) $(TILE_PACKAGE) flow/common/setup.tcl flow/common/scan.tcl flow/tile/gplace.tcl,$(TILE_SETTINGS))
+
+$(T)/4_gplace.odb: $(T)/4_gplace.md5
+	@echo "== tile global placement"
+	$(TILE_ENV) $(TIMED) $(OPENROAD) -log $(T)/logs/4_gplace.log flow/tile/gplace.tcl
+
+# repair, legal placement and timing
+$(T)/5_place.md5: $(T)/4_gplace.odb FORCE
+	$(call stamp,$(T)/4_gplace.odb $(TILE_SDC) flow/common/setup.tcl flow/tile/place.tcl,$(TILE_SETTINGS))
+
+$(T)/5_place.odb: $(T)/5_place.md5
+	@echo "== tile placement"
+	$(TILE_ENV) $(TIMED) $(OPENROAD) -log $(T)/logs/5_place.log flow/tile/place.tcl
+	python3 flow/common/cell_report.py $(T)/5_place.v $(T)/5_place_cells.rpt --slvt-max-pct $(SLVT_MAX_PCT)
+
+tile-synth: $(T)/1_synth.v
+tile-floorplan: $(T)/2_floorplan.odb
+tile-pdn: $(T)/3_pdn.odb
+tile-gplace: $(T)/4_gplace.odb
+tile-place: $(T)/5_place.odb
+
+# floorplan and scan targets of a placed tile
+tile-check: $(T)/5_place.odb
+	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# static drop estimate at the typical corner
+tile-ir: $(T)/5_place.odb
+	$(TILE_ENV) FLOW_CORNER=TT $(TIMED) $(OPENROAD) -log $(T)/logs/6_ir.log flow/tile/ir.tcl
+
+tile-early: $(T)/5_place.odb
+	signoff run signoff/dre_tile.toml -j 4 --early $< --out $(T)/signoff-early
+
+test-check-floorplan:
+	CHECK_TEST_DIR=$(T)/check_floorplan_test $(OPENROAD) scripts/check_floorplan_test.tcl
+
+# landing checks
+ci:
+	bash scripts/ci.sh
+
+ci-tile: $(T)/4_gplace.odb
+
+ci-tile-early: $(T)/4_gplace.odb
+	signoff run signoff/dre_tile.toml -j 4 --early $< --out $(T)/signoff-ci-early
+
+ci-floorplan: $(T)/4_gplace.odb test-check-floorplan
+	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+-include flow/*.mk
