@@ -192,3 +192,210 @@ present chains of 1,714 do not.
      - 1,714 each (6,856 in all)
 
 The clock gates take their test enable from ``test_mode`` in the RTL.
+
+Top
+---
+
+The top level ``kuching_dre`` is an L-shaped block that wraps the chip's DRAM
+controller. The die is drawn as the bounding box of the L, and the notch at its
+upper right belongs to the controller: it is a hard placement blockage and an
+obstruction on every routing and cut layer, so no cell, wire or via of the top
+enters it. The lower-left square of the L, the elbow, holds the top's logic
+(dispatch, compose, carry, stitch, splice, register port, BIST and power
+sequencer) and both staging SRAMs. The horizontal arm runs right from the elbow
+along the die's bottom edge and holds ``u_tile_0`` to ``u_tile_3`` in a row. The
+vertical arm runs up from the elbow along the left edge and holds ``u_tile_4``
+to ``u_tile_7`` in a column, ``u_tile_4`` lowest.
+
+Every tile is placed upright (``R0``), with its pins on its top edge. Tiles are
+never rotated, because that would turn their fins. The arm logic of each arm
+(``u_spine_h`` and ``u_spine_v``: the arm registers and the clamps) is placed in
+the channels in front of the tile pins:
+
+* the spine, a channel along the top edges of tiles 0 to 3;
+* one branch above each of tiles 4 to 7;
+* the trunk, a channel along the inner edge of the vertical arm that joins the
+  branches to the elbow.
+
+The floorplan follows the tile's outline, which the flow reads from the tile's
+LEF view. You only need to rebuild the views (``make tile-views``) and run the
+top's stages again when the tile changes size.
+
+Die size
+~~~~~~~~
+
+The sizes below are those of the current tile view (111.456 x 69.660 um). An
+x coordinate of a tile is a multiple of 0.432 um, which is both a placement
+site (0.054 um) and an M5 track of the tile's pins (0.048 um). A y coordinate
+is a whole number of rows (0.27 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Size (um)
+   * - Edge margin
+     - 1.08 in y, 1.296 in x, because the tile's rails reach 9 nm past its
+       outline
+     - 1.08, 1.296
+   * - Trunk
+     - Wider than a bump, so that VDD and VSS bumps can stand over it
+     - 17.28
+   * - Spine
+     - Wider than a bump, with room for the arm registers of four tiles
+     - 21.6
+   * - Branch
+     - Within the 12 um channel limit
+     - 10.8
+   * - Gap between tiles 0 to 3
+     - Two placement halos, no rows and no grid below M9
+     - 2.16
+   * - Elbow width
+     - Margin + tile width + trunk, rounded up to 0.432
+     - 130.032
+   * - Elbow height
+     - The larger of margin + tile height + spine and margin + two SRAMs +
+       three 1.08 um gaps, in rows
+     - 92.34
+   * - Die width
+     - Elbow + three tile steps of 113.616 + one tile + margin
+     - 583.632
+   * - Die height
+     - Elbow + four times (tile + branch) + margin
+     - 415.26
+
+The die's bounding box is 242,359 um2, of which the notch takes 146,477 um2
+and the L 95,882 um2. The tiles cover 62,112 um2 and the SRAMs 1,404 um2,
+which leaves the top 28,236 um2 of rows. After placement the top's cells and
+taps take 6,150 um2, 22% of those rows, so the arms and not the logic set the
+area. The elbow height is set by the tile and the spine here. With a shorter
+tile the two SRAMs set it, and the spine grows to match.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The two ``fakeram_256x64`` SRAMs stand one above the other at the elbow's left
+edge, mirrored (``MY``) so that their M4 pins face right, towards the splice
+logic in the middle of the elbow.
+
+All ports lie on the two inner edges of the L, next to its inner corner, and
+start 1 um from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, from the corner outwards
+   * - Top of the horizontal arm
+     - M5
+     - ``clk``, ``s_axis_*``, ``m_axis_*``
+   * - Right of the vertical arm
+     - M4
+     - ``reg_clk``, ``rst_n``, register port, power handshake, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+
+The pins are 0.192 um apart, so the streams take 29 um of the horizontal arm
+and the rest 32 um of the vertical arm.
+
+Power grid
+~~~~~~~~~~
+
+The top has two supplies. VDD feeds the top's cells and the SRAMs, VDD_SW feeds
+the tiles, and the two share VSS, which is joined in metal. The tiles bring
+their own grid up to M8, with VDD_SW and VSS pins on M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Nets
+     - Width, pitch (um)
+     - Where
+   * - M1, M2
+     - VDD, VSS
+     - 0.018, 0.54 (rails)
+     - Rows of the top
+   * - M5
+     - VDD, VSS
+     - 0.12, 5.4
+     - Top's area; joins the SRAMs' M4 pins
+   * - M6
+     - VDD, VSS
+     - 0.288, 5.4
+     - Top's area
+   * - M7
+     - VDD, VSS
+     - 0.544, 10.8
+     - Top's area
+   * - M8
+     - VDD, VSS, VDD_SW
+     - 1.0, 6.0
+     - Top's area
+   * - M9
+     - VDD, VSS, VDD_SW
+     - 1.2, 6.6
+     - Whole L; joins the tiles' M8 pins
+
+VDD_SW runs on M8 through the top's area as well as on M9, because the M9
+straps of the two arms would otherwise form two separate pieces of the net.
+The M8 pitch of 6 um puts every net at least once in each branch. The V6, V7
+and V8 cuts are spaced out with ``-cut_pitch`` to meet the DRC deck. The grid
+step checks that no grid shape enters the notch and that each of the three
+nets is connected.
+
+Bumps
+~~~~~
+
+The bumps are 15 um squares on a 50 um array on M9. The array is aligned so
+that one row runs along the middle of the spine and one column along the
+middle of the trunk. A bump is assigned by what lies under it:
+
+* wholly over a tile, it is VDD_SW;
+* wholly over the top's own area, the channels included, it is VDD or VSS in a
+  checkerboard;
+* over both, it is VSS;
+* reaching into the notch or off the die, it is left out.
+
+With the current tile this gives 18 VDD_SW bumps (two or three over each
+tile), 10 VDD bumps and 14 VSS bumps. Sign-off feeds the drop analysis at points on each
+bump's own M9 straps under it, three points a strap. ``make top-pdn`` writes
+these points and fails if they differ from the ``[power.sources]`` of the
+sign-off configuration. After a change, print the new block with
+``python3 flow/top/bumps.py toml build/kuching_dre/sources.csv`` and replace
+the old one.
+
+Scan
+~~~~
+
+The top's flip-flops are swapped for scan flip-flops after the floorplan and
+stitched by location after global placement, in ``TOP_SCAN_CHAINS`` chains
+that differ by at most one flip-flop. The reg_clk flip-flops form one run at
+the end of the chain whose strip holds most of them, behind a ``DLLx1`` lockup
+latch clocked by ``clk``. No chain ends on the first stage of a synchronizer.
+
+Running the flow
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result in ``build/kuching_dre``
+   * - ``tile-views``
+     - ``build/views``: the tile's LEF and its SS, TT and FF Liberty, each
+       written with one corner loaded
+   * - ``top-synth``
+     - ``1_synth.v``, with the tiles as black boxes
+   * - ``top-floorplan``
+     - ``2_floorplan.odb``, ``floorplan.txt``
+   * - ``top-pdn``
+     - ``3_pdn.odb``, ``bumps.csv``, ``sources.csv``
+   * - ``top-place``
+     - ``4_place.odb``, ``reports/4_place.png`` and the worst paths in
+       ``reports``
+
+The OpenROAD stages use 6 threads (``TOP_THREADS``). ``tile-views`` takes the
+tile's placed database by default. Point ``TILE_DB`` at the routed one once it
+exists.

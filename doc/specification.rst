@@ -284,6 +284,11 @@ within a level differ by at most one flip-flop and the two levels' lengths are
 within 5% of each other. A chain that changes clock does so through a lockup
 latch.
 
+At trial synthesis the tile has 6,856 flip-flops and the top 9,590, so the tile
+has 5 chains of 1,371 or 1,372 and the top 7 chains of 1,370, which is within
+0.1% (``TILE_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``dre_pkg``). The top
+then has 47 scan ports: 7 for its own chains and 5 for each tile.
+
 Storage and clock gating
 ------------------------
 

@@ -25,8 +25,8 @@ package dre_pkg;
   localparam int QUEUE_DEPTH = 64;
 
   // scan
-  localparam int TILE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 6;
+  localparam int TILE_SCAN_CHAINS = 5;
+  localparam int TOP_SCAN_CHAINS = 7;
   localparam int SCAN_PORTS = TOP_SCAN_CHAINS + NTILES * TILE_SCAN_CHAINS;
 
 endpackage

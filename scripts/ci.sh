@@ -64,7 +64,7 @@ finish tile-flow
 
 # Constraints and taps before routing, and the floorplan targets
 start tile-early make ci-tile-early
-start top-early make ci-top-early
+start top-early make top-early
 start floorplan make ci-floorplan
 wait
 finish tile-early

@@ -1,0 +1,115 @@
+# kuching_dre timing constraints
+
+# Times are in ps and capacitances in fF, as in the ASAP7 Liberty.
+# Mode flow is func with scan_en and test_mode left free, for hold repair after the clock tree to cover shift paths too.
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func tiles_off shift flow}} { error "kuching_dre.sdc: unknown mode $mode" }
+
+# clk and reg_clk
+# Both run from the tester at the shift rate in shift mode.
+if {$mode eq "shift"} {
+  set core_period 5000
+  set reg_period 5000
+} else {
+  set core_period 888
+  set reg_period 4000
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# derate the staging SRAMs twice as much
+# The kit ships one timing view of fakeram_256x64, so it stands for every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# test controls
+# Both are static. Holding them removes the other mode's paths: the scan muxes in the functional modes, the functional D inputs in shift.
+if {$mode in {func tiles_off}} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# tiles switched off
+# The sequencer keeps every tile clock gate closed and the clamps shut while VDD_SW is off, so no tile pin launches or captures.
+if {$mode eq "tiles_off"} {
+  set_case_analysis 0 [get_pins {gen_tile_clock[*].u_clock_gate.u_icg/GCLK}]
+  set_case_analysis 0 [get_pins {u_spine_*.gen_tile[*].u_clamp.gen_bit[*].u_and/B}]
+}
+
+# clock crossings of the register port
+# A request, its held address and data, and the acknowledge cross through two-flop synchronizers. Each path is bounded to one
+# reg_clk period, and its hold check is dropped because the handshake keeps the data still for several cycles of both clocks.
+if {$mode ne "shift"} {
+  set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $reg_period
+  set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $reg_period
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+}
+
+# asynchronous inputs
+# rst_n, pwr_off_req and pwr_sw_good only feed two-flop synchronizers. Their arrival is bounded to one clk period, and they have no
+# hold check because the first stage may go metastable whatever their timing.
+set async_inputs [get_ports {rst_n pwr_off_req pwr_sw_good}]
+set_max_delay -ignore_clock_latency -from $async_inputs $core_period
+set_false_path -hold -from $async_inputs
+
+# drivers and loads of the board
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready}]
+set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid s_axis_tready pwr_off_ack pwr_tiles_ready}]
+set_input_delay {*}$core_outside -max 400 $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_output_delay {*}$core_outside -max 400 $stream_outputs
+set_output_delay {*}$core_outside -min 0 $stream_outputs
+
+# A zero delay on the asynchronous inputs gives their synchronizers a clocked check, and the bound above still governs.
+set_input_delay {*}$core_outside 0 $async_inputs
+
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg_outside -max 2000 $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+set_output_delay {*}$reg_outside -max 2000 $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# scan ports, a quarter of the period outside
+# They matter only in shift mode, but are held to the functional clock too so that no mode leaves them unconstrained.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.25 * $core_period}] $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+if {$mode eq "flow"} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] $test_inputs
+  set_input_delay {*}$core_outside -min 0 $test_inputs
+}

@@ -1,0 +1,95 @@
+# Kuching-DRE top level and the tile's views
+
+TOP_DESIGN ?= design.json
+TOP_SDC ?= constraints/kuching_dre.sdc
+TOP_BUILD ?= build/kuching_dre
+TOP_THREADS ?= 6
+VIEWS ?= build/views
+TILE_DB ?= $(TILE_BUILD)/5_place.odb
+TOP_PACKAGE ?= rtl/dre_pkg.sv
+FAKERAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+export TOP_SDC TOP_PACKAGE
+
+TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_THREADS)
+TOP_FILES = $(call DESIGN_KEY,$(TOP_DESIGN),files)
+TILE_FILES = $(call DESIGN_KEY,$(TILE_DESIGN),files)
+TILE_VIEW_FILES = $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_tile_tt.lib $(VIEWS)/dre_tile_ff.lib
+
+K := $(TOP_BUILD)
+TOP_ENV = BUILD_DIR=$(K) VIEWS_DIR=$(VIEWS) THREADS=$(TOP_THREADS)
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-early tile-views
+
+# tile views from the tile's placed or routed database
+# Only this target writes them, so a tile run in progress never starts a view run from the top's targets.
+tile-views:
+	@mkdir -p $(VIEWS)/logs
+	@test -f $(TILE_DB) || { echo "tile-views: no tile database $(TILE_DB)"; exit 1; }
+	@echo "== tile views from $(TILE_DB)"
+	@for view in lef ss tt ff; do \
+	  echo "-- $$view"; \
+	  TILE_DB=$(TILE_DB) VIEWS_DIR=$(VIEWS) TILE_VIEW=$$view THREADS=$(TOP_THREADS) \
+	    $(TIMED) $(TOP_OPENROAD) -log $(VIEWS)/logs/tile_view_$$view.log flow/top/tile_views.tcl || exit 1; \
+	done
+	@md5sum $(TILE_DB) > $(VIEWS)/source.md5
+
+# synthesis, tiles from a port-only stub and SRAMs from their Liberty
+$(K)/1_synth.md5: FORCE
+	$(call stamp,$(TOP_DESIGN) $(TILE_DESIGN) $(TOP_FILES) flow/common/synth.tcl flow/common/cell_report.py flow/top/tile_stub.tcl,$(ASAP7_VTS) $(SLVT_MAX_PCT))
+
+$(K)/1_synth.v: $(K)/1_synth.md5
+	@echo "== top synthesis"
+	TILE_STUB=$(K)/dre_tile_stub.v TILE_FILES="$(TILE_FILES)" \
+	  yosys -q -l $(K)/logs/1_tile_stub.log -c flow/top/tile_stub.tcl
+	DESIGN_TOP=$(call DESIGN_KEY,$(TOP_DESIGN),top) \
+	DESIGN_FILES="$(filter-out rtl/dre_tile%,$(TOP_FILES)) $(K)/dre_tile_stub.v" \
+	CLOCK_PERIOD_PS=$(call DESIGN_KEY,$(TOP_DESIGN),period_ps) \
+	SYNTH_EXTRA_LIBS=$(FAKERAM_LIB) \
+	SYNTH_DIR=$(K) $(TIMED) yosys -q -l $(K)/logs/1_synth.log -c flow/common/synth.tcl
+	python3 flow/common/cell_report.py $@ $(K)/1_synth_cells.rpt --slvt-max-pct $(SLVT_MAX_PCT)
+
+# L-shaped floorplan, tiles, SRAMs, pins, taps and scan flops
+$(K)/2_floorplan.md5: FORCE $(K)/1_synth.v
+	$(call stamp,$(K)/1_synth.v $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/scan.tcl flow/top/floorplan.tcl,$(ASAP7_VTS))
+
+$(K)/2_floorplan.odb: $(K)/2_floorplan.md5
+	@echo "== top floorplan"
+	$(TOP_ENV) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/2_floorplan.log flow/top/floorplan.tcl
+
+# grids on VDD, VDD_SW and VSS
+$(K)/3_pdn.md5: FORCE $(K)/2_floorplan.odb
+	$(call stamp,$(K)/2_floorplan.odb flow/common/setup.tcl flow/top/pdn.tcl,$(ASAP7_VTS))
+
+$(K)/3_pdn.odb: $(K)/3_pdn.md5
+	@echo "== top power grid"
+	$(TOP_ENV) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/3_pdn.log flow/top/pdn.tcl
+
+# bumps and their feed points on the grid
+$(K)/sources.csv: $(K)/3_pdn.odb flow/top/bumps.tcl
+	@echo "== top bumps"
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(K)/logs/3_bumps.log flow/top/bumps.tcl
+
+# placement, scan stitch, repair and timing at the slow corner
+$(K)/4_place.md5: FORCE $(K)/3_pdn.odb
+	$(call stamp,$(K)/3_pdn.odb $(TOP_SDC) $(TOP_PACKAGE) flow/common/setup.tcl flow/common/scan.tcl flow/top/place.tcl flow/top/stitch.tcl,$(ASAP7_VTS))
+
+$(K)/4_place.odb: $(K)/4_place.md5
+	@echo "== top placement"
+	$(TOP_ENV) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/4_place.log flow/top/place.tcl
+
+# pictures of the grid and of the placement
+$(K)/reports/%.png: $(K)/%.odb flow/top/picture.tcl
+	@echo "== top picture of $*"
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* $(TOP_ENV) openroad -no_init -no_splash -exit -gui -threads $(TOP_THREADS) \
+	  -log $(K)/logs/$*_picture.log flow/top/picture.tcl
+
+top-synth: $(K)/1_synth.v
+top-floorplan: $(K)/2_floorplan.odb
+top-pdn: $(K)/sources.csv $(K)/reports/3_pdn.png
+	python3 flow/top/bumps.py check $(K)/sources.csv signoff/kuching_dre.toml
+top-place: $(K)/4_place.odb $(K)/reports/4_place.png
+
+# constraints of the synthesized netlist against the specification's limits
+top-early: $(K)/1_synth.v
+	signoff run signoff/kuching_dre.toml --early $< --out $(K)/signoff-early

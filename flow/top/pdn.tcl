@@ -1,0 +1,74 @@
+# Top power grid on VDD, VDD_SW and VSS
+
+source $::env(FLOW_DIR)/common/setup.tcl
+open_checkpoint $::env(BUILD_DIR)/2_floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+proc dbu {value} { return [expr {int(round($value * $::dbu))}] }
+
+set outline {}
+set channel [open $::env(BUILD_DIR)/floorplan.txt]
+while {[gets $channel line] >= 0} { dict set outline [lindex $line 0] [lrange $line 1 end] }
+close $channel
+lassign [dict get $outline elbow] elbow_width elbow_height
+lassign [dict get $outline die] die_width die_height
+
+# connect the cells and SRAMs to VDD, the tiles to VDD_SW, all to the one VSS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_SW -inst_pattern {u_tile_[0-7]} -pin_pattern {^VDD_SW$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+# rails on M1 and M2, straps on M5 to M8 in the top's own area
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+
+# M8 narrow and dense, with VDD_SW among VDD and VSS
+# VDD_SW runs through the top's area on M8 to join the two arms' tiles, which M9 alone would leave apart. Each net gets a
+# strap every 6 um, so every branch channel between two tiles holds all three, wherever it falls.
+add_pdn_stripe -grid top -layer M8 -width 1.0 -spacing 1.0 -pitch 6.0 -offset 0.5 -nets {VDD VSS VDD_SW}
+
+# M9 over the whole die, VDD, VSS and VDD_SW in turn
+# Every 15 um bump then lies over two whole straps of its own net wherever it stands.
+add_pdn_stripe -grid top -layer M9 -width 1.2 -spacing 1.0 -pitch 6.6 -offset 1.0 -nets {VDD VSS VDD_SW}
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# space the upper cuts to the deck's rules
+# pdngen packs V6 and V7 at the LEF's 34 nm, which the DRC deck rejects, and its V8 arrays break the GDS wire check.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# join the tiles' M8 pins from M9 and the SRAMs' M4 pins from M5
+define_pdn_grid -name tiles -macro -cells dre_tile -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+pdngen
+
+# check that the grid stays out of the notch
+# pdngen honours the notch's obstructions. A grid change that breaks this would short the DRAM controller's wiring.
+lassign [list [dbu $elbow_width] [dbu $elbow_height] [dbu $die_width] [dbu $die_height]] notch_x1 notch_y1 notch_x2 notch_y2
+set intruding 0
+foreach name {VDD VSS VDD_SW} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] > $notch_x1 && [$box yMax] > $notch_y1} { incr intruding }
+    }
+  }
+}
+if {$intruding} { error "$intruding grid shapes reach into the notch" }
+puts "pdn: no grid shape in the notch"
+
+check_supplies
+foreach name {VDD VDD_SW VSS} { check_power_grid -net $name }
+write_db $::env(BUILD_DIR)/3_pdn.odb

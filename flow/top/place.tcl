@@ -1,0 +1,56 @@
+# Top placement, scan stitch, repair and timing at the slow corner
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/top/stitch.tcl
+open_checkpoint $::env(BUILD_DIR)/3_pdn.odb
+read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+read_liberty $::env(VIEWS_DIR)/dre_tile_ss.lib
+read_constraints $::env(TOP_SDC) func
+set_parasitic_estimates
+set_routing_layers -signal M2-M7 -clock M2-M7
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# place for timing in func
+# The flow's own mode would let scan_en, whose tile pins carry 8 pF unbuffered, rule the timing-driven weights.
+# The top's cells cover about a third of its rows, so a density well above that keeps them near their tiles and pins.
+global_placement -timing_driven -density 0.60
+
+# stitch the chains by location
+set chains [package_param $::env(TOP_PACKAGE) TOP_SCAN_CHAINS]
+stitch_top_chains $chains scan_in scan_out
+
+# buffer ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+global_connect
+
+# legalize, then repair setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -max_passes 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+check_macros
+
+# report every sign-off mode, and check the constraints of the functional ones
+# In shift, test_mode holds every clock gate's SE at 1, and OpenSTA then passes no clock edge through it, so the gated
+# registers read as unconstrained there. Sign-off times them.
+estimate_parasitics -placement
+foreach mode {func tiles_off shift} {
+  if {$mode ne "func"} { read_constraints $::env(TOP_SDC) $mode }
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $reports/4_place_setup_$mode.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/4_place_hold_$mode.rpt
+  puts [format "timing %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $mode \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  if {$mode ne "shift"} { check_constraints }
+}
+report_design_area
+report_utilization
+write_db $::env(BUILD_DIR)/4_place.odb

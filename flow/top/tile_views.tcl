@@ -1,0 +1,105 @@
+# Tile views for the top
+
+set tile_db $::env(TILE_DB)
+set views $::env(VIEWS_DIR)
+set view $::env(TILE_VIEW)
+set kit $::env(FLOW_HOME)/platforms/asap7
+file mkdir $views
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+read_db $tile_db
+set block [ord::get_db_block]
+if {[$block getName] ne "dre_tile"} { error "$tile_db holds [$block getName], not dre_tile" }
+set dbu [$block getDbUnitsPerMicron]
+set outline [$block getDieArea]
+puts [format "tile_views: %s, outline %.3f x %.3f um, view %s" $tile_db \
+  [expr {double([$outline dx]) / $dbu}] [expr {double([$outline dy]) / $dbu}] $view]
+
+# check the pins before writing the abstract
+# The top places each tile with its pins toward a spine channel, so a pin off the top edge is a floorplan error.
+proc check_pins {block outline} {
+  set bad {}
+  set supplies {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M8"} { dict incr supplies $name }
+        }
+      }
+      continue
+    }
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} { lappend bad "$name has no pin shape"; continue }
+    foreach bpin $bpins {
+      set box [$bpin getBBox]
+      if {[$box yMax] != [$outline yMax]} { lappend bad "$name is not on the top edge" }
+    }
+  }
+  foreach supply {VDD_SW VSS} {
+    if {![dict exists $supplies $supply]} { lappend bad "$supply has no pin on M8" }
+  }
+  if {[llength $bad]} { error "tile pins:\n[join [lrange $bad 0 19] \n]\n([llength $bad] in all)" }
+  puts "tile_views: every signal pin on the top edge, VDD_SW and VSS on M8"
+}
+
+if {$view eq "lef"} {
+  check_pins $block $outline
+  write_abstract_lef -bloat_occupied_layers $views/dre_tile.lef
+  puts "tile_views: wrote $views/dre_tile.lef"
+  exit
+}
+
+# read one corner only
+# With several corners loaded, every view gets the slow clock-to-output, which hides hold at the top.
+set corner [string toupper $view]
+if {$corner ni {SS TT FF}} { error "TILE_VIEW is lef, ss, tt or ff, not $view" }
+# The kit has a second SIMPLE library at FF (250407): take the releases that sign-off reads.
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+foreach vt {RVT LVT SLVT} {
+  dict for {group release} $releases {
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+  }
+}
+
+# clock the tile alone, with no driving cell
+# A driving cell on the clock port would be counted into every arc of the model.
+create_clock -name clk -period 888 [get_ports clk]
+set loads [llength [[[$block findBTerm clk] getNet] getITerms]]
+set tree_built [expr {$loads <= 8}]
+if {$tree_built} { set_propagated_clock [all_clocks] }
+set_clock_latency -source 0 [all_clocks]
+puts "tile_views: clk port drives $loads pins, clock [expr {$tree_built ? "propagated" : "ideal"}]"
+
+# take parasitics from wires where the tile is routed
+source $kit/setRC.tcl
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  puts "tile_views: parasitics extracted from the routed tile"
+} else {
+  estimate_parasitics -placement
+  puts "tile_views: parasitics estimated from placement"
+}
+
+set lib $views/dre_tile_$view.lib
+write_timing_model -library_name dre_tile_$view -cell_name dre_tile $lib
+
+# compare the model's pins with the tile's ports
+# The session keeps the model's library in memory, so the file itself is read as text.
+set text [read [set channel [open $lib]]]
+close $channel
+set modelled [lmap {whole name} [regexp -all -inline {pin\("([^"]+)"\)} $text] { set name }]
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $modelled} { lappend missing [$bterm getName] }
+}
+if {[llength $missing]} { error "$lib lacks [llength $missing] ports, first [lrange $missing 0 4]" }
+puts "tile_views: wrote $lib, [llength $modelled] pins, every port present"
