@@ -345,3 +345,6 @@ Deviations
 * Beats keep their lanes, so a row whose last beat is partial takes a whole
   cycle for it. The rate of eight bytes per cycle holds for rows sent in whole
   beats. A 257-byte row takes 33 cycles (7.8 bytes per cycle).
+* The top has 32,946 cells of its own at trial synthesis, against an estimate
+  of 17,000. Most of it is the staging path's storage (mark store, decision
+  queue and group buffer, 5,400 flip-flops) and the composition at 20 states.

@@ -59,3 +59,27 @@ DRC result.
      - 0
      - not run
      - 5,032.9 um2, 54.8%
+   * - kuching_dre_placement
+     - Placement, early sign-off
+     - +8.5 ps (func)
+     - 0
+     - +12.4 ps
+     - not run
+     - not run
+     - 6,150 um2 of top cells and taps, 21.8%
+   * - landing-placement (tile)
+     - Placement
+     - -2.8 ps
+     - -33.7 ps
+     - +22.4 ps
+     - not run
+     - not run
+     - 5,018.6 um2, 54.7%
+   * - landing-placement (top)
+     - Placement
+     - +5.5 ps (func)
+     - 0
+     - +12.6 ps
+     - not run
+     - not run
+     - 41,106 cells, 29.0%

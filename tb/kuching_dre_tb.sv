@@ -1056,6 +1056,8 @@ module kuching_dre_tb;
     note($sformatf("input gaps %0d%% up to %0d cycles, m_axis_tready %0d%%", gap_pct, gap_max, ready_pct));
     stream_settings(gap_pct, gap_max, 3, 60, SINK_RANDOM, ready_pct);
     run_case("random_tables");
+    run_case("random_tables_2");
+    run_case("random_tables_3");
   endtask
 
   task automatic test_rate_gap();
@@ -1340,8 +1342,10 @@ module kuching_dre_tb;
     longint accepted_by_busy;
     int polls;
     int lengths [5] = '{0, 1, 17, 31, 32};
-    logic [15:0] bad_addresses [8] = '{16'h0006, 16'h0007, 16'h0010, 16'h0120, 16'h01FF,
-                                       16'(ADDR_TRANS + TRANS_WORDS), 16'h8000, 16'hFFFF};
+    logic [15:0] bad_addresses [16] = '{16'h0006, 16'h0007, 16'h0010, 16'h0120, 16'h01FF,
+                                        16'(ADDR_TRANS + TRANS_WORDS), 16'h8000, 16'hFFFF,
+                                        16'h8001, 16'h4002, 16'h2003, 16'h1004, 16'h0805,
+                                        16'h8008, 16'h0401, 16'h8101};
 
     load_case("literal");
     stream_settings(0, 1, 0, 1, SINK_READY, 100);

@@ -25,17 +25,44 @@ are open; so are the RTL freeze and coverage.
 
 | Target (specification) | Measured | Where it comes from |
 |---|---|---|
-| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | FILL | FILL |
+| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | After placement, ideal clocks: tile -2.8 ps, top +5.5 ps (func), +11.0 ps (tiles_off); target after placement -45 ps | run landing-placement, commit d76c5a6 |
 | Hold at FF, 8 ps uncertainty | not measured (no clock tree yet) | |
 | Eight bytes per cycle (`bytes_per_kcycle` 8000) | 8000 | testbench run `workload` |
 | One idle cycle after each 288-byte row | 7784 of 7784 offered (`gap_bytes_per_kcycle`) | testbench run `rate_gap` |
 | Carry update in one cycle, true start back within 11 cycles | 10 cycles (RTL structure, tile assertion on every window) | `doc/specification.rst`, "Cycle budget" |
-| Tile about 26,000 cells, `NSTATES` 12 to 20 | FILL cells synthesized at `NSTATES` 20 | FILL |
-| Top about 17,000 cells of its own, ceiling 34,000 | FILL cells synthesized | FILL |
-| SLVT at most 28% of cells | FILL | synthesis cell report |
-| Tile utilization 58%, channels at most 12 um | FILL | FILL |
+| Tile about 26,000 cells, `NSTATES` 12 to 20 | 28,406 synthesized at `NSTATES` 20 (14,475 at 16 and 11,849 at 12 in the trial), 30,111 placed | run landing-placement, commit d76c5a6 |
+| Top about 17,000 cells of its own, ceiling 34,000 | 32,946 synthesized (over the estimate, under the ceiling) | run landing-placement, commit d76c5a6 |
+| SLVT at most 28% of cells | tile 10.4%, top 6.8% synthesized | synthesis cell reports, run landing-placement |
+| Tile utilization 58%, channels at most 12 um | 54.7% placed (58% expected after tree and repair, `doc/floorplan.rst`); channels 10.8 um branches, 2.16 um gaps | run landing-placement |
 | Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | not measured | |
-| Every tile output clamped | pass on the synthesized top netlist | `scripts/check_clamps.py` |
+| Every tile output clamped | pass on the synthesized top netlist (930 clamped bits) | `scripts/check_clamps.py` |
+| Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372, top 7 of 1,370 | run landing-placement |
+
+Closed: the specification and interface, the reference model and its cases,
+the full-size RTL at `NSTATES` 20, both testbenches (every run passes under
+`signoff run --only bench` at both levels), constraints for every mode, and the
+flow through placement at both levels with the floorplan, grids, bumps and
+scan chains.
+
+Open:
+
+- Clock trees, routing, GDS, the tile's final views and every sign-off check
+  after placement, at both levels.
+- Mutants of the top: 23 of 30 caught in the last measured run (the bar is 26);
+  the survivors are listed in `signoff/pending` with their causes.
+- Tile mutant survivors 19, 30, 91 and 96 (reset paths of the table and
+  mark-store gates) are within the bar but have no test that kills them yet.
+- Static IR: the tile's own estimate before the clock tree is 2.25% at one
+  table clock gate (limit 0.8%); the top's is not run.
+- The UPF (`upf/kuching_dre.upf`) has not been read by a tool: OpenROAD's
+  reader rejects `upf_version` and `-include_scope`.
+- RTL freeze, coverage, the flat timing, scan shift, four-state and power-down
+  simulations, and the SLVT and channel checks on final netlists.
+
+Deviations from the requirements are listed in `doc/specification.rst`,
+section "Deviations": the longest match is 256 byte positions, beats keep their
+lanes so a partial last beat costs a whole cycle, and the top's own cells
+(32,946) are near twice its estimate of 17,000.
 
 ## Using the repository
 
