@@ -36,6 +36,11 @@ module dre_tile_tb;
   localparam int STEP_TABLES = 2;
   localparam int STEP_BEAT = 3;
 
+  // table words to write
+  localparam int LOAD_ALL = 0;
+  localparam int LOAD_CLASS = 1;
+  localparam int LOAD_TRANS = 2;
+
   // beat placement within a window's write interval
   localparam int PLACE_RANDOM = 0;
   localparam int PLACE_EDGES = 1;
@@ -113,13 +118,17 @@ module dre_tile_tb;
   logic [MAPW+3:0] map_mem [NCASES * MAP_REGION];
   logic [15:0] slot_mem [NCASES * SLOT_REGION];
   logic [35:0] expect_mem [NCASES * EXPECT_REGION];
+  int regs_line [NCASES][TABLE_WORDS];
+  logic [CW-1:0] model_class [256];
+  logic [7:0] model_trans [NSTATES][16];
   logic [CW-1:0] class_shadow [NCASES][256];
   logic [7:0] trans_shadow [NCASES][NSTATES][16];
 
   // planned windows
   int window_case [MAX_PLANNED];
   int window_index [MAX_PLANNED];
-  bit window_cleared [MAX_PLANNED];
+  bit window_modelled [MAX_PLANNED];
+  logic [2*SLOTS-1:0] window_marks [MAX_PLANNED];
   logic [SW-1:0] window_ts [MAX_PLANNED];
   logic [MAPW-1:0] window_map [MAX_PLANNED];
   string window_label [MAX_PLANNED];
@@ -144,7 +153,6 @@ module dre_tile_tb;
   int horizon = 0;
   bit plan_failed = 1'b0;
   string cut_list = "";
-  int check_from = RESET_CYCLES;
   bit quiet = 1'b0;
 
   // The runs only queue their steps, and one loop plans them. Verilator
@@ -168,7 +176,6 @@ module dre_tile_tb;
   int errors = 0;
   int maps_checked = 0;
   int slots_checked = 0;
-  int windows_done = 0;
 
   function automatic logic [31:0] random_word();
     random_state ^= random_state << 13;
@@ -220,6 +227,9 @@ module dre_tile_tb;
     int address;
     int state;
     int bad = 0;
+    logic [79:0] beats [4];
+    logic [MAPW-1:0] map;
+    logic [2*SLOTS-1:0] marks;
 
     for (int i = 0; i < REGS_REGION; i++) regs_mem[k * REGS_REGION + i] = '1;
     for (int i = 0; i < CHUNK_REGION; i++) chunk_mem[k * CHUNK_REGION + i] = '1;
@@ -255,7 +265,14 @@ module dre_tile_tb;
         bad++;
         break;
       end
+      if (address >= 32)
+        for (int i2 = 0; i2 < 4; i2++)
+          if (int'(entry[8 * i2 +: 5]) >= NSTATES) begin
+            report_error($sformatf("%s/regs.hex line %0d: next state %0d", dir, i, entry[8 * i2 +: 5]));
+            bad++;
+          end
       seen_address[address] = 1'b1;
+      regs_line[k][address] = i;
       words++;
       if (address < 32) begin
         for (int i2 = 0; i2 < 8; i2++) class_shadow[k][8 * address + i2] = entry[4 * i2 +: CW];
@@ -282,7 +299,7 @@ module dre_tile_tb;
         end
       end
       line = chunk_mem[k * CHUNK_REGION + 5 * w + 4];
-      if (line[83:8] != 0 || line[7:0] >= NSTATES) begin
+      if (line[83:8] != 0 || int'(line[7:0]) >= NSTATES) begin
         report_error($sformatf("%s/chunks.hex line %0d: bad start state %h", dir, 5 * w + 4, line));
         bad++;
       end
@@ -330,8 +347,22 @@ module dre_tile_tb;
       bad++;
     end
 
+    // check the bench's own model against the case
+    for (int i = 0; i < 256; i++) model_class[i] = class_shadow[k][i];
+    for (int i = 0; i < NSTATES * 16; i++) model_trans[i / 16][i % 16] = trans_shadow[k][i / 16][i % 16];
+    for (int w = 0; w < windows && bad == 0; w++) begin
+      for (int b = 0; b < 4; b++) beats[b] = chunk_mem[k * CHUNK_REGION + 5 * w + b][79:0];
+      {map, marks} = model_chunk(beats, int'(chunk_mem[k * CHUNK_REGION + 5 * w + 4][7:0]));
+      for (int c = 0; c < SLOTS; c++)
+        if (marks[2 * c +: 2] != slot_mem[k * SLOT_REGION + SLOTS * w + c][10:9]) bad++;
+      if (map != map_mem[k * MAP_REGION + w][MAPW-1:0] || bad != 0) begin
+        report_error($sformatf("%s window %0d: the bench model disagrees with map.hex or slots.hex", dir, w));
+        bad++;
+      end
+    end
+
     if (bad != 0) return;
-    $display("loaded %s: %0d windows, %0d table words", case_name[k], windows, words);
+    $display("loaded %s: %0d windows, %0d table words, model agrees", case_name[k], windows, words);
   endtask
 
   // Window expectations
@@ -363,7 +394,7 @@ module dre_tile_tb;
     int id = new_window($sformatf("%s w%0d", case_name[k], w));
     window_case[id] = k;
     window_index[id] = w;
-    window_cleared[id] = 1'b0;
+    window_modelled[id] = 1'b0;
     window_ts[id] = chunk_mem[k * CHUNK_REGION + 5 * w + 4][SW-1:0];
     window_map[id] = map_mem[k * MAP_REGION + w][MAPW-1:0];
     return id;
@@ -372,25 +403,18 @@ module dre_tile_tb;
   function automatic int add_empty_window(logic [SW-1:0] state);
     int id = new_window("empty window");
     window_case[id] = -1;
-    window_cleared[id] = 1'b0;
+    window_modelled[id] = 1'b0;
     window_ts[id] = state;
     window_map[id] = identity_map();
     return id;
   endfunction
 
-  // With cleared tables every byte has class 0 and moves every tracker to
-  // state 0 without marks, so only untouched trackers keep their own state.
-  function automatic int add_cleared_window(int k, int w);
+  // A modelled window takes its mapping vector and marks from the bench's
+  // own model of the tables the tile holds when the window is planned.
+  function automatic int add_modelled_window(int k, int w, string tables);
     int id = add_case_window(k, w);
-    logic [79:0] line;
-    bit touched = 0;
-    window_label[id] = {window_label[id], " on cleared tables"};
-    window_cleared[id] = 1'b1;
-    for (int b = 0; b < 4; b++) begin
-      line = window_beat(id, b);
-      if (line[74] && (line[72] || line[71:64] != 0)) touched = 1;
-    end
-    window_map[id] = touched ? '0 : identity_map();
+    window_label[id] = {window_label[id], " on ", tables};
+    window_modelled[id] = 1'b1;
     return id;
   endfunction
 
@@ -403,8 +427,32 @@ module dre_tile_tb;
     logic [11:0] slot;
     if (window_case[id] < 0) return '0;
     slot = slot_mem[window_case[id] * SLOT_REGION + SLOTS * window_index[id] + c][11:0];
-    if (window_cleared[id]) slot[10:9] = 2'b00;
+    if (window_modelled[id]) slot[10:9] = window_marks[id][2 * c +: 2];
     return slot;
+  endfunction
+
+  // Run the trackers over the chunk with the model tables and return the
+  // mapping vector and the marks of tracker true_start, two bits per slot.
+  function automatic logic [MAPW+2*SLOTS-1:0] model_chunk(logic [79:0] beats [4], int true_start);
+    int state [NSTATES];
+    logic [MAPW-1:0] map;
+    logic [2*SLOTS-1:0] marks = '0;
+    logic [79:0] line;
+    logic [7:0] entry;
+    for (int i = 0; i < NSTATES; i++) state[i] = i;
+    for (int c = 0; c < SLOTS; c++) begin
+      line = beats[c / 8];
+      if (c % 8 == 0 && line[74] && line[72])
+        for (int i = 0; i < NSTATES; i++) state[i] = 0;
+      if (line[74] && line[64 + c % 8])
+        for (int i = 0; i < NSTATES; i++) begin
+          entry = model_trans[state[i]][model_class[line[8 * (c % 8) +: 8]]];
+          if (i == true_start) marks[2 * c +: 2] = entry[6:5];
+          state[i] = int'(entry[4:0]);
+        end
+    end
+    for (int i = 0; i < NSTATES; i++) map[SW * i +: SW] = SW'(state[i]);
+    return {map, marks};
   endfunction
 
   // Scheduling
@@ -428,14 +476,18 @@ module dre_tile_tb;
   // Write the beats in [write_from, start - 1], start the window and answer
   // its mapping vector after ts_wait cycles.
   function automatic void plan_window(int id, int start, int ts_wait, int write_from, int place);
+    logic [79:0] lines [4];
     int beats [$];
     int free [$];
     int pick;
     int at;
     int ts_at;
 
-    for (int b = 0; b < 4; b++)
-      if (window_beat(id, b)[74]) beats.push_back(b);
+    for (int b = 0; b < 4; b++) begin
+      lines[b] = window_beat(id, b);
+      if (lines[b][74]) beats.push_back(b);
+    end
+    if (window_modelled[id]) {window_map[id], window_marks[id]} = model_chunk(lines, int'(window_ts[id]));
     for (int i = beats.size() - 1; i > 0; i--) begin
       pick = random_below(i + 1);
       at = beats[i];
@@ -490,6 +542,8 @@ module dre_tile_tb;
     int id;
 
     for (int t = at; t < at + RESET_CYCLES; t++) plan_reset[t] = 1'b1;
+    for (int i = 0; i < 256; i++) model_class[i] = '0;
+    for (int i = 0; i < NSTATES * 16; i++) model_trans[i / 16][i % 16] = '0;
     foreach (plan_beat[t]) if (t >= at) plan_error("beats planned after a reset");
     foreach (plan_start[t]) if (t >= at) plan_error("window planned after a reset");
 
@@ -530,23 +584,32 @@ module dre_tile_tb;
     window_cut[id] = 1'b1;
   endfunction
 
-  // Write a case's tables in consecutive cycles, with the word at region
-  // index last_index (none for -1) at the end.
-  function automatic void plan_tables(int k, int from, int last_index);
-    int at = from;
+  // Write a case's table words in consecutive cycles, all of them or only
+  // CLASS or TRANS, with the word at last_address (none for -1) at the end.
+  function automatic void plan_tables(int k, int from, int select, int last_address);
+    int order [$];
     logic [51:0] entry;
-    for (int i = 0; i <= TABLE_WORDS; i++) begin
-      if (i == last_index) continue;
-      if (i == TABLE_WORDS) begin
-        if (last_index < 0) break;
-        entry = regs_mem[k * REGS_REGION + last_index];
-      end else begin
-        entry = regs_mem[k * REGS_REGION + i];
-      end
-      plan_table[at] = {entry[39:32], entry[31:0]};
-      at++;
+    for (int i = 0; i < TABLE_WORDS; i++)
+      if (i != last_address && (select == LOAD_ALL || (select == LOAD_CLASS) == (i < 32)))
+        order.push_back(i);
+    if (last_address >= 0) order.push_back(last_address);
+    foreach (order[i]) begin
+      entry = regs_mem[k * REGS_REGION + regs_line[k][order[i]]];
+      plan_table[from + i] = {entry[39:32], entry[31:0]};
+      model_write(order[i], entry[31:0]);
     end
-    add_note(from, $sformatf("loading the %s tables", case_name[k]));
+    case (select)
+      LOAD_CLASS: add_note(from, $sformatf("loading CLASS of the %s tables", case_name[k]));
+      LOAD_TRANS: add_note(from, $sformatf("loading TRANS of the %s tables", case_name[k]));
+      default: add_note(from, $sformatf("loading the %s tables", case_name[k]));
+    endcase
+  endfunction
+
+  function automatic void model_write(int address, logic [31:0] data);
+    if (address < 32)
+      for (int i = 0; i < 8; i++) model_class[8 * address + i] = data[4 * i +: CW];
+    else
+      for (int i = 0; i < 4; i++) model_trans[(address - 32) / 4][4 * ((address - 32) % 4) + i] = data[8 * i +: 8];
   endfunction
 
   function automatic void plan_steps();
@@ -554,7 +617,7 @@ module dre_tile_tb;
       case (steps[i].kind)
         STEP_WINDOW: plan_window(steps[i].id, steps[i].at, steps[i].ts_wait, steps[i].from, steps[i].place);
         STEP_RESET: plan_tile_reset(steps[i].at);
-        STEP_TABLES: plan_tables(steps[i].id, steps[i].at, steps[i].place);
+        STEP_TABLES: plan_tables(steps[i].id, steps[i].at, steps[i].ts_wait, steps[i].place);
         default: plan_beat_write(steps[i].at, steps[i].place,
                                  chunk_mem[steps[i].id * CHUNK_REGION + 5 * steps[i].from + steps[i].place][79:0]);
       endcase
@@ -580,10 +643,11 @@ module dre_tile_tb;
   endfunction
 
   // Returns the cycle of the last write.
-  function automatic int request_tables(int k, int from, int last_index);
-    steps.push_back('{STEP_TABLES, k, from, 0, 0, last_index});
-    if (from + TABLE_WORDS > horizon) horizon = from + TABLE_WORDS;
-    return from + TABLE_WORDS - 1;
+  function automatic int request_tables(int k, int from, int select, int last_address);
+    int words = select == LOAD_ALL ? TABLE_WORDS : select == LOAD_CLASS ? 32 : TABLE_WORDS - 32;
+    steps.push_back('{STEP_TABLES, k, from, select, 0, last_address});
+    if (from + words > horizon) horizon = from + words;
+    return from + words - 1;
   endfunction
 
   function automatic void request_beat(int at, int k, int w, int beat);
@@ -616,7 +680,7 @@ module dre_tile_tb;
   task automatic plan_case_run(int k);
     int at;
     at = request_reset(0);
-    at = request_tables(k, at + 2, -1);
+    at = request_tables(k, at + 2, LOAD_ALL, -1);
     add_note(at + 1, $sformatf("%0d windows, back to back and with gaps, ts_valid %0d cycles after map_valid",
                                case_windows[k], ts_delay));
     void'(request_case_windows(k, 0, case_windows[k], at + 1, ts_delay, 1));
@@ -633,7 +697,7 @@ module dre_tile_tb;
     int gaps [$] = '{1, 2, 3, 4, 31, 33, 64, 100};
 
     at = request_reset(0);
-    at = request_tables(k, at + 2, -1);
+    at = request_tables(k, at + 2, LOAD_ALL, -1);
 
     // back to back, beats in both boundary cycles
     add_note(at + 1, "back to back at 32 cycles, a beat in the previous win_start cycle and one just before win_start");
@@ -677,7 +741,7 @@ module dre_tile_tb;
     end
   endtask
 
-  // first window of a case from first on with every beat written and kept bytes
+  // find a window with four written beats that all keep bytes
   function automatic int full_window(int k, int first);
     logic [79:0] line;
     bit full;
@@ -700,7 +764,7 @@ module dre_tile_tb;
     int orphan;
 
     at = request_reset(0);
-    at = request_tables(k, at + 2, -1);
+    at = request_tables(k, at + 2, LOAD_ALL, -1);
     add_note(at + 1, "six windows back to back");
     start = request_case_windows(k, 0, 6, at + 1, TS_DELAY, 0);
 
@@ -715,11 +779,14 @@ module dre_tile_tb;
     add_note(at, "after the reset an empty window, then a window on cleared tables");
     id = add_empty_window(SW'(random_below(NSTATES)));
     request_window(id, at + 2, TS_DELAY, at, PLACE_RANDOM);
-    id = add_cleared_window(k, orphan);
+    id = add_modelled_window(k, orphan, "cleared tables");
     request_window(id, last_start + WINDOW_CYCLES, TS_DELAY, last_start, PLACE_RANDOM);
 
-    // reload and run again
-    at = request_tables(k, horizon + 1, -1);
+    // reload TRANS alone, then CLASS, and run again
+    at = request_tables(k, horizon + 1, LOAD_TRANS, -1);
+    id = add_modelled_window(k, 6, "TRANS alone");
+    request_window(id, at + TABLE_LATENCY, TS_DELAY, at - 4, PLACE_LATE);
+    at = request_tables(k, horizon + 1, LOAD_CLASS, -1);
     add_note(at + 1, "reloaded, windows with gaps");
     start = request_case_windows(k, 8, 16, at + 1, TS_DELAY, 1);
 
@@ -728,7 +795,11 @@ module dre_tile_tb;
     request_window(id, start + WINDOW_CYCLES, TS_DELAY, start, PLACE_RANDOM);
     at = request_reset(start + MAP_LATENCY + TS_DELAY + OUT_LATENCY + 10);
 
-    at = request_tables(k, at + 2, -1);
+    // reload CLASS alone, then TRANS, and run again
+    at = request_tables(k, at + 2, LOAD_CLASS, -1);
+    id = add_modelled_window(k, 6, "CLASS alone");
+    request_window(id, at + TABLE_LATENCY, TS_DELAY, at - 4, PLACE_LATE);
+    at = request_tables(k, horizon + 1, LOAD_TRANS, -1);
     add_note(at + 1, "reloaded after the second reset");
     void'(request_case_windows(k, 25, 16, at + 1, TS_DELAY, 1));
   endtask
@@ -772,24 +843,24 @@ module dre_tile_tb;
     if (chosen < 0) plan_error("no window of table B shows a late CLASS or TRANS write");
 
     at = request_reset(0);
-    at = request_tables(table_a, at + 2, -1);
+    at = request_tables(table_a, at + 2, LOAD_ALL, -1);
     add_note(at + 1, "table A, four windows");
     void'(request_case_windows(table_a, 0, 4, at + 1, TS_DELAY, 0));
 
     // swap to table B with the word the window needs written last
-    at = request_tables(table_b, horizon + 1, class_index);
+    at = request_tables(table_b, horizon + 1, LOAD_ALL, class_index);
     add_note(at, $sformatf("CLASS word %0d written last, %s w%0d starts %0d cycles later",
                            class_index, case_name[table_b], chosen, TABLE_LATENCY));
     id = add_case_window(table_b, chosen);
     request_window(id, at + TABLE_LATENCY, TS_DELAY, at - 4, PLACE_LATE);
 
     // back to table A
-    at = request_tables(table_a, horizon + 1, -1);
+    at = request_tables(table_a, horizon + 1, LOAD_ALL, -1);
     add_note(at + 1, "table A again");
     void'(request_case_windows(table_a, 4, 2, at + 1, TS_DELAY, 0));
 
     // table B once more, now with the TRANS word written last
-    at = request_tables(table_b, horizon + 1, trans_index);
+    at = request_tables(table_b, horizon + 1, LOAD_ALL, trans_index);
     add_note(at, $sformatf("TRANS word %0d written last, %s w%0d starts %0d cycles later",
                            trans_index - 32, case_name[table_b], chosen, TABLE_LATENCY));
     id = add_case_window(table_b, chosen);
@@ -849,7 +920,6 @@ module dre_tile_tb;
   task automatic window_checked(int id);
     window_pending[id]--;
     if (window_pending[id] == 0) begin
-      windows_done++;
       if (window_errors[id] == 0)
         $display("cycle %0d: %s, map and slots match", cycle, window_label[id]);
       else
@@ -865,7 +935,7 @@ module dre_tile_tb;
     string trackers;
 
     if (plan_reset.exists(at - 1)) quiet = 1'b1;
-    if (at < check_from) return;
+    if (at < RESET_CYCLES) return;
 
     // every output 0 after a tile reset until the first window
     if (quiet && {map_valid, map_vector, out_valid, out_byte, out_keep, out_start, out_end, out_row_end} != 0)
