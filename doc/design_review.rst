@@ -51,7 +51,8 @@ First review
      - Serious
      - The rate counts input bytes of the middle rows over the cycles between
        their output TLASTs, over at least 100,000 bytes.
-     - ``workload``, and a planted slow read side that the figure catches
+     - ``workload``; the planted fault ``tests/faults/slow_read_side.patch``
+       (one lost cycle in 64) gave 7874 and failed the run
    * - R5
      - A 200-byte quoted field under a 128-byte limit is never replaced,
        although the requirements set no limit.

@@ -382,3 +382,8 @@ VSS = [
   ["M9", 123.296, 336.540],
 ]
 
+
+# The rate figure must catch a read side that loses one cycle in 64.
+[[fault]]
+patch = "tests/faults/slow_read_side.patch"
+fails = "bench:run/test=workload"
