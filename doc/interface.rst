@@ -223,6 +223,10 @@ second-to-last row, over at least 100,000 bytes. The goal is 8000.
 A source that leaves one idle cycle after each row still sees its beats taken
 at its own rate, to within one beat in 32.
 
+With ``m_axis_tready`` held at 0, the engine takes at least 190 beats of rows
+sent in whole beats before ``s_axis_tready`` stays 0. The decision queue, not
+the staging ring, sets this figure.
+
 Matching and replacement
 ------------------------
 

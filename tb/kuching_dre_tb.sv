@@ -51,6 +51,7 @@ module kuching_dre_tb;
   localparam real RESET_PHASE = 1.0;
   localparam real RESET_MIN = 8 * REG_PERIOD;
   localparam int RESET_CYCLES = 3;
+  localparam int STALL_CAPACITY_MIN = 190;
   localparam int POWER_BOUND = 46;
   localparam int DRAIN_SYNC = 8;
   localparam int ACK_RISE_BOUND = 16;
@@ -682,16 +683,32 @@ module kuching_dre_tb;
 
   sink_mode_t sink_mode = SINK_HOLD;
   int sink_ready_pct = 100;
+  bit sink_stall_first = 1'b0;
+  longint stall_capacity = -1;
 
   initial begin
     int high_left;
     int low_left;
+    int input_held;
 
     high_left = 0;
     low_left = 0;
+    input_held = 0;
     forever begin
       @(posedge clk);
       @(negedge clk);
+
+      // Hold the output until the input has waited 500 cycles, and record what was taken
+      if (sink_stall_first) begin
+        input_held = s_axis_tvalid && !s_axis_tready ? input_held + 1 : 0;
+        m_axis_tready = 1'b0;
+        if (input_held >= 500) begin
+          stall_capacity = in_beats_seen;
+          sink_stall_first = 1'b0;
+        end
+        continue;
+      end
+
       case (sink_mode)
         SINK_READY: m_axis_tready = 1'b1;
         SINK_RANDOM: m_axis_tready = $urandom_range(99) < sink_ready_pct;
@@ -1045,7 +1062,11 @@ module kuching_dre_tb;
 
   task automatic test_skip_odd();
     stream_settings(0, 1, 0, 1, SINK_PERIODIC, 100);
+    sink_stall_first = 1'b1;
     run_case("skip_odd");
+    figure("stall_capacity_beats", stall_capacity);
+    if (stall_capacity < STALL_CAPACITY_MIN)
+      fail($sformatf("%0d beats taken with the output held, fewer than %0d", stall_capacity, STALL_CAPACITY_MIN));
   endtask
 
   task automatic test_random();
