@@ -48,8 +48,11 @@ Open:
 
 - Clock trees, routing, GDS, the tile's final views and every sign-off check
   after placement, at both levels.
-- Mutants of the top: 23 of 30 caught in the last measured run (the bar is 26);
-  the survivors are listed in `signoff/pending` with their causes.
+- Mutants of the top: 25 of 30 caught (the bar is 26) in the CI run on a clean
+  clone of commit 9ac517a; the survivors are listed in `signoff/pending` with
+  their causes. The tile passes (28 of 30, 19 of 20 in control logic).
+- Buffering with the output stalled is 194 beats, set by the 64-entry decision
+  queue, so the 512-word staging ring is never filled.
 - Tile mutant survivors 19, 30, 91 and 96 (reset paths of the table and
   mark-store gates) are within the bar but have no test that kills them yet.
 - Static IR: the tile's own estimate before the clock tree is 2.25% at one
@@ -79,7 +82,7 @@ place.
 | `make top-synth`, `top-floorplan`, `top-pdn`, `top-place` | Top flow by stage |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases` from the reference model |
 
-`make ci` runs, at both levels, `signoff run --only lock,design,bench,mutants`,
+`make ci` takes about 18 minutes on this machine. It runs, at both levels, `signoff run --only lock,design,bench,mutants`,
 the tile's flow through global placement with its checks for unconstrained
 endpoints, unmatched constraints, illegal macros and unconnected supplies,
 `signoff run --early` on the placed tile and on the synthesized top, the
