@@ -22,7 +22,7 @@ TIMED = /usr/bin/time -f "stage time: %e s wall, %M kB peak memory"
 DESIGN_KEY = $(shell python3 flow/common/design.py $(1) $(2))
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-gplace tile-place tile-check tile-ir tile-early test-check-floorplan ci ci-tile ci-tile-early ci-floorplan
+.PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-gplace tile-place tile-cts tile-route tile-final tile-signoff tile-check tile-ir tile-early test-check-floorplan ci ci-tile ci-tile-early ci-floorplan
 
 # write a stamp of input contents, touched only when they change
 # $(1) files, $(2) settings
@@ -81,11 +81,54 @@ $(T)/5_place.odb: $(T)/5_place.md5
 	$(TILE_ENV) $(TIMED) $(OPENROAD) -log $(T)/logs/5_place.log flow/tile/place.tcl
 	python3 flow/common/cell_report.py $(T)/5_place.v $(T)/5_place_cells.rpt --slvt-max-pct $(SLVT_MAX_PCT)
 
+# clock tree, then setup and hold repair at SS and FF
+$(T)/6_cts.md5: $(T)/5_place.odb FORCE
+	$(call stamp,$(T)/5_place.odb $(TILE_SDC) flow/common/setup.tcl flow/tile/cts.tcl,$(TILE_SETTINGS))
+
+$(T)/6_cts.odb: $(T)/6_cts.md5
+	@echo "== tile clock tree"
+	$(TILE_ENV) $(TIMED) $(OPENROAD) -log $(T)/logs/6_cts.log flow/tile/cts.tcl
+
+# global and detailed routing, fill
+$(T)/7_route.md5: $(T)/6_cts.odb FORCE
+	$(call stamp,$(T)/6_cts.odb $(TILE_SDC) flow/common/setup.tcl flow/tile/route.tcl,$(TILE_SETTINGS))
+
+$(T)/7_route.odb: $(T)/7_route.md5
+	@echo "== tile routing"
+	$(TILE_ENV) $(TIMED) $(OPENROAD) -log $(T)/logs/7_route.log flow/tile/route.tcl
+
+# extracted timing, netlist, DEF and picture
+$(T)/final.md5: $(T)/7_route.odb FORCE
+	$(call stamp,$(T)/7_route.odb $(TILE_SDC) flow/common/setup.tcl flow/tile/final.tcl,$(TILE_SETTINGS))
+
+$(T)/final.def: $(T)/final.md5
+	@echo "== tile final reports"
+	$(TILE_ENV) $(TIMED) $(OPENROAD) -log $(T)/logs/8_final.log flow/tile/final.tcl
+	python3 flow/common/cell_report.py $(T)/final.v $(T)/final_cells.rpt --slvt-max-pct $(SLVT_MAX_PCT)
+
+# stream out with the kit's cell layouts
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+KIT_GDS = $(foreach tag,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(T)/final.gds: $(T)/final.def flow/common/gds.py
+	@echo "== tile GDS"
+	$(TIMED) klayout -zz -rd design=dre_tile -rd def_file=$(T)/final.def -rd lefs="$(KIT_LEFS)" -rd gds_in="$(KIT_GDS)" \
+	  -rd allow_empty= -rd out=$@ -r flow/common/gds.py > $(T)/logs/9_gds.log 2>&1 || { tail -20 $(T)/logs/9_gds.log; rm -f $@; exit 1; }
+	tail -1 $(T)/logs/9_gds.log
+
 tile-synth: $(T)/1_synth.v
 tile-floorplan: $(T)/2_floorplan.odb
 tile-pdn: $(T)/3_pdn.odb
 tile-gplace: $(T)/4_gplace.odb
 tile-place: $(T)/5_place.odb
+tile-cts: $(T)/6_cts.odb
+tile-route: $(T)/7_route.odb
+tile-final: $(T)/final.gds
+
+# sign-off of the whole tile, every check
+tile-signoff: $(T)/final.gds
+	signoff run signoff/dre_tile.toml -j 4
 
 # floorplan and scan targets of a placed tile
 tile-check: $(T)/5_place.odb

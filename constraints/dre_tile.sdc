@@ -37,7 +37,7 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads of the top
-set data_inputs [get_ports {rst_n in_* win_start tbl_* ts_* scan_in[*]}]
+set data_inputs [get_ports {in_* win_start tbl_* ts_* scan_in[*]}]
 set data_outputs [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 $data_outputs
@@ -50,3 +50,9 @@ set_input_delay {*}$outside -max [expr {0.5 * $period}] $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max [expr {0.5 * $period}] $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# tile reset, a quarter of the period outside
+# The synchronous reset fans out to every flop through a tree inside the tile, while the top drives it from one spine register
+# per arm, so the tile keeps three quarters of the period.
+set_input_delay {*}$outside -max [expr {0.25 * $period}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]

@@ -5,7 +5,7 @@ TOP_SDC ?= constraints/kuching_dre.sdc
 TOP_BUILD ?= build/kuching_dre
 TOP_THREADS ?= 6
 VIEWS ?= build/views
-TILE_DB ?= $(TILE_BUILD)/5_place.odb
+TILE_DB ?= $(TILE_BUILD)/7_route.odb
 TOP_PACKAGE ?= rtl/dre_pkg.sv
 FAKERAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
@@ -19,7 +19,7 @@ TILE_VIEW_FILES = $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_ti
 K := $(TOP_BUILD)
 TOP_ENV = BUILD_DIR=$(K) VIEWS_DIR=$(VIEWS) THREADS=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-early tile-views
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-signoff top-early tile-views signoff
 
 # tile views from the tile's placed or routed database
 # Only this target writes them, so a tile run in progress never starts a view run from the top's targets.
@@ -84,11 +84,53 @@ $(K)/reports/%.png: $(K)/%.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* $(TOP_ENV) openroad -no_init -no_splash -exit -gui -threads $(TOP_THREADS) \
 	  -log $(K)/logs/$*_picture.log flow/top/picture.tcl
 
+# register trees, tile and SRAM clock taps, setup and hold repair
+$(K)/5_cts.md5: FORCE $(K)/4_place.odb
+	$(call stamp,$(K)/4_place.odb $(TILE_VIEW_FILES) $(VIEWS)/dre_tile_latency_ss.txt $(TOP_SDC) flow/common/setup.tcl flow/top/cts.tcl,$(ASAP7_VTS))
+
+$(K)/5_cts.odb: $(K)/5_cts.md5
+	@echo "== top clock trees"
+	$(TOP_ENV) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/5_cts.log flow/top/cts.tcl
+
+# global and detailed routing, fill
+$(K)/6_route.md5: FORCE $(K)/5_cts.odb
+	$(call stamp,$(K)/5_cts.odb $(TOP_SDC) flow/common/setup.tcl flow/top/route.tcl,$(ASAP7_VTS))
+
+$(K)/6_route.odb: $(K)/6_route.md5
+	@echo "== top routing"
+	$(TOP_ENV) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_route.log flow/top/route.tcl
+
+# extracted timing, netlist and DEF
+$(K)/final.md5: FORCE $(K)/6_route.odb
+	$(call stamp,$(K)/6_route.odb $(TOP_SDC) flow/common/setup.tcl flow/top/final.tcl,$(ASAP7_VTS))
+
+$(K)/final.def: $(K)/final.md5
+	@echo "== top final reports"
+	$(TOP_ENV) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/7_final.log flow/top/final.tcl
+	python3 flow/common/cell_report.py $(K)/final.v $(K)/final_cells.rpt --slvt-max-pct $(SLVT_MAX_PCT)
+
+# stream out with the tile's GDS merged
+# The kit ships fakeram_256x64 as an abstract only, so its cell stays empty in the GDS.
+$(K)/final.gds: $(K)/final.def $(TILE_BUILD)/final.gds flow/common/gds.py
+	@echo "== top GDS"
+	$(TIMED) klayout -zz -rd design=kuching_dre -rd def_file=$(K)/final.def \
+	  -rd lefs="$(KIT_LEFS) $(KIT)/lef/fakeram_256x64.lef $(VIEWS)/dre_tile.lef" \
+	  -rd gds_in="$(KIT_GDS) $(TILE_BUILD)/final.gds" -rd allow_empty=fakeram_256x64 -rd out=$@ \
+	  -r flow/common/gds.py > $(K)/logs/8_gds.log 2>&1 || { tail -20 $(K)/logs/8_gds.log; rm -f $@; exit 1; }
+	tail -1 $(K)/logs/8_gds.log
+
 top-synth: $(K)/1_synth.v
 top-floorplan: $(K)/2_floorplan.odb
 top-pdn: $(K)/sources.csv $(K)/reports/3_pdn.png
 	python3 flow/top/bumps.py check $(K)/sources.csv signoff/kuching_dre.toml
 top-place: $(K)/4_place.odb $(K)/reports/4_place.png
+top-cts: $(K)/5_cts.odb
+top-route: $(K)/6_route.odb
+top-final: $(K)/final.gds $(K)/reports/6_route.png
+
+# sign-off of the whole top, every check, after the tile's
+top-signoff: $(K)/final.gds
+	signoff run signoff/kuching_dre.toml -j 6
 
 # constraints of the synthesized netlist against the specification's limits
 top-early: $(K)/1_synth.v

@@ -30,16 +30,26 @@ set ratio [expr {$width / $height}]
 verdict [expr {abs($ratio / $aspect - 1.0) <= 0.02}] \
   [format "aspect %.4f (%.3f x %.3f um), wanted %.2f within 2%%" $ratio $width $height $aspect]
 
-# utilization of the core by cells and taps
+# utilization of the core by cells and taps, fill left out
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 puts [format "INFO utilization %.1f%% (%.1f um2 of cells in %.1f um2 of core), final target %s%%" \
   $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] [setting CHECK_UTIL_TARGET 58]]
+
+# final utilization within a band around the target
+# Only the routed tile is held to it, because placement comes before the tree and hold repair.
+set band [setting CHECK_UTIL_BAND ""]
+if {$band ne ""} {
+  lassign $band low high
+  verdict [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization %.1f%% within %s%% to %s%%" $utilization $low $high]
+}
 
 # signal pins on the top edge, on vertical layers no higher than the top layer
 set top_layer [$tech findLayer [setting CHECK_TOP_LAYER M6]]

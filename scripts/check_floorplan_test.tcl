@@ -118,6 +118,13 @@ foreach {name edit message} $cases {
   expect "$name fails: $hit" [expr {$status && $hit ne ""}]
 }
 
+# a utilization outside the band fails
+set ::env(CHECK_UTIL_BAND) "70 80"
+lassign [run_check $folder/good.odb] status said
+unset ::env(CHECK_UTIL_BAND)
+set hit [lsearch -inline [split $said \n] {FAIL utilization * within 70% to 80%}]
+expect "utilization outside its band fails: $hit" [expr {$status && $hit ne ""}]
+
 # a chain count the design does not have fails
 lassign [run_check $folder/good.odb 3] status said
 set hit [lsearch -inline [split $said \n] {FAIL 3 scan chains*}]

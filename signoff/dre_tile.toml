@@ -4,7 +4,8 @@ design = "designs/dre_tile.json"
 
 [files]
 synth = "build/dre_tile/1_synth.v"
-odb = "build/dre_tile/5_place.odb"
+odb = "build/dre_tile/7_route.odb"
+gds = "build/dre_tile/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,9 +17,16 @@ sdc = ["constraints/dre_tile.sdc"]
 
 # Port budgets of the tile, half of each period to the top, which drives through buffers and loads through the clamps
 [[timing.port]]
-name = ["rst_n", "in_*", "win_start", "tbl_*", "ts_*", "map_*", "out_*", "scan_in", "scan_out"]
+name = ["in_*", "win_start", "tbl_*", "ts_*", "map_*", "out_*", "scan_in", "scan_out"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The tile reset reaches every flop through the tile's own tree, and the top drives it from one register per arm.
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

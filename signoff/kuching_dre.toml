@@ -9,7 +9,8 @@ views = "build/views"
 
 [files]
 synth = "build/kuching_dre/1_synth.v"
-odb = "build/kuching_dre/4_place.odb"
+odb = "build/kuching_dre/6_route.odb"
+gds = "build/kuching_dre/final.gds"
 
 [[mode]]
 name = "func"
@@ -29,6 +30,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "dre_tile"
 lef = "$views/dre_tile.lef"
+gds = "build/dre_tile/final.gds"
 lib = { slow = "$views/dre_tile_ss.lib", typical = "$views/dre_tile_tt.lib", fast = "$views/dre_tile_ff.lib" }
 
 # Ports that the specification leaves to the implementation

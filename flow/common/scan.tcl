@@ -81,6 +81,30 @@ proc snake {flops columns} {
   return $order
 }
 
+# order flops by clock net, each net's flops in a serpentine of their own
+# Neighbours under one clock gate share a tree branch, so their shift paths need few hold buffers. Nets are taken from
+# the top of the strip down.
+proc snake_by_clock {flops column_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups {}
+  foreach flop $flops { dict lappend groups [[$flop findITerm CLK] getNet] $flop }
+  set ranked {}
+  dict for {net members} $groups {
+    set y 0.0
+    foreach flop $members { set y [expr {$y + [lindex [inst_center $flop] 1]}] }
+    lappend ranked [list [expr {$y / [llength $members]}] $members]
+  }
+  set order {}
+  foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    set members [lindex $entry 1]
+    set xs [lmap flop $members { lindex [inst_center $flop] 0 }]
+    set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+    set columns [expr {max(2, 2 * int(round($width / $column_um / 2.0)))}]
+    lappend order {*}[snake $members [expr {min($columns, max(2, [llength $members] / 2))}]]
+  }
+  return [list $order [dict size $groups]]
+}
+
 # free a port from the RTL's tie, with the buffers that synthesis put after it
 proc free_port {port} {
   set net [$port getNet]
@@ -154,9 +178,7 @@ proc scan_stitch {chains in_port out_port {column_um 4.0}} {
     set last [expr {($chain + 1) * $count / $chains - 1}]
     set strip {}
     foreach entry [lrange $flops $first $last] { lappend strip [lindex $entry 0] }
-    set width [expr {double([lindex $flops $last 1] - [lindex $flops $first 1]) / $dbu}]
-    set columns [expr {max(2, 2 * int(round($width / $column_um / 2.0)))}]
-    set order [snake $strip $columns]
+    lassign [snake_by_clock $strip $column_um] order nets
 
     # scan_in, then QN to SI along the chain, then scan_out
     connect_port "$in_port\[$chain\]" [[lindex $order 0] findITerm SI]
@@ -171,7 +193,7 @@ proc scan_stitch {chains in_port out_port {column_um 4.0}} {
     }
     connect_port "$out_port\[$chain\]" [[lindex $order end] findITerm QN]
     lappend sizes [llength $order]
-    puts "scan_stitch: chain $chain has [llength $order] flops in $columns columns"
+    puts "scan_stitch: chain $chain has [llength $order] flops under $nets clock nets"
   }
   return $sizes
 }

@@ -18,13 +18,31 @@ proc read_kit_lefs {} {
 }
 
 # read the Liberty of one corner, SS unless FLOW_CORNER names another
+# From the clock tree on, a stage sets ::flow_corners to SS and FF, so that repair sees setup and hold at once.
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
-foreach vt $vts {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+if {![info exists ::flow_corners]} { set ::flow_corners [list $corner] }
+if {[llength $::flow_corners] > 1} { define_corners {*}$::flow_corners }
+foreach flow_corner $::flow_corners {
+  set corner_option [expr {[llength $::flow_corners] > 1 ? [list -corner $flow_corner] : {}}]
+  foreach vt $vts {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty {*}$corner_option [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${flow_corner}_nldm_*.lib*]] 0]
+    }
   }
 }
 set_thread_count $::env(THREADS)
+
+# read a macro's Liberty at each corner, from a dict of corner and file
+proc read_macro_liberty {files} {
+  foreach flow_corner $::flow_corners {
+    set file [dict get $files $flow_corner]
+    if {[llength $::flow_corners] > 1} {
+      read_liberty -corner $flow_corner $file
+    } else {
+      read_liberty $file
+    }
+  }
+}
 
 # open a netlist or a checkpoint, with the same barred cells as synthesis
 proc open_netlist {netlist top} {

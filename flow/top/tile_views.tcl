@@ -88,6 +88,17 @@ if {$routed} {
   puts "tile_views: parasitics estimated from placement"
 }
 
+# record the registers' mean clock arrival for the top's tree
+# The top taps each tile's clock early by this much, so that the tile's registers line up with its own.
+if {$tree_built} {
+  source /opt/signoff/sdc.tcl
+  set latency [mean_clock_arrival clk]
+  set channel [open $views/dre_tile_latency_$view.txt w]
+  puts $channel [format %.2f $latency]
+  close $channel
+  puts [format "tile_views: registers' mean clock arrival %.1f ps" $latency]
+}
+
 set lib $views/dre_tile_$view.lib
 write_timing_model -library_name dre_tile_$view -cell_name dre_tile $lib
 

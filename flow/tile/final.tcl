@@ -1,0 +1,35 @@
+# Tile final reports, netlist and DEF
+
+set ::flow_corners {SS FF}
+source $::env(FLOW_DIR)/common/setup.tcl
+open_checkpoint $::env(BUILD_DIR)/7_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(TILE_SDC) func
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# write the hand-off netlist and the DEF for streaming
+write_verilog $::env(BUILD_DIR)/final.v
+write_def $::env(BUILD_DIR)/final.def
+
+# time on extracted parasitics, setup at SS and hold at FF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+foreach mode {func shift} {
+  if {$mode ne "func"} { read_constraints $::env(TILE_SDC) $mode }
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    -corner SS > $reports/8_final_setup_$mode.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 -corner FF \
+    > $reports/8_final_hold_$mode.rpt
+  puts [format "timing %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF" $mode \
+    [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS] [sta::worst_slack -min -corner FF]]
+}
+read_constraints $::env(TILE_SDC) func
+report_clock_skew > $reports/8_final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_final_electrical.rpt
+report_design_area
+report_utilization
+
+# draw the routed tile
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.05 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/8_final.png

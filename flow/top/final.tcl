@@ -1,0 +1,34 @@
+# Top final reports, netlist and DEF
+
+set ::flow_corners {SS FF}
+source $::env(FLOW_DIR)/common/setup.tcl
+open_checkpoint $::env(BUILD_DIR)/6_route.odb
+set views $::env(VIEWS_DIR)
+set ram_lib $kit/lib/NLDM/fakeram_256x64.lib
+read_macro_liberty [dict create SS $ram_lib FF $ram_lib]
+read_macro_liberty [dict create SS $views/dre_tile_ss.lib FF $views/dre_tile_ff.lib]
+set ::clock_tree_built 1
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# write the hand-off netlist and the DEF for streaming
+write_verilog $::env(BUILD_DIR)/final.v
+write_def $::env(BUILD_DIR)/final.def
+
+# time every mode on extracted parasitics, setup at SS and hold at FF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+foreach mode {func tiles_off shift} {
+  read_constraints $::env(TOP_SDC) $mode
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    -corner SS > $reports/7_final_setup_$mode.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 -corner FF \
+    > $reports/7_final_hold_$mode.rpt
+  puts [format "timing %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF" $mode \
+    [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS] [sta::worst_slack -min -corner FF]]
+}
+read_constraints $::env(TOP_SDC) func
+report_clock_skew > $reports/7_final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_final_electrical.rpt
+report_design_area
+report_utilization

@@ -1,0 +1,52 @@
+# Top routing and fill
+
+set ::flow_corners {SS FF}
+source $::env(FLOW_DIR)/common/setup.tcl
+open_checkpoint $::env(BUILD_DIR)/5_cts.odb
+set views $::env(VIEWS_DIR)
+set ram_lib $kit/lib/NLDM/fakeram_256x64.lib
+read_macro_liberty [dict create SS $ram_lib FF $ram_lib]
+read_macro_liberty [dict create SS $views/dre_tile_ss.lib FF $views/dre_tile_ff.lib]
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC) flow
+set_parasitic_estimates
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# route signals on M2 to M7
+# M8 and M9 carry the grids and the bumps.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_groute_congestion.rpt -verbose
+
+# repair what global routing shows
+estimate_parasitics -global_routing
+puts [format "timing at global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -max_passes 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/6_groute_incremental.rpt
+estimate_parasitics -global_routing
+puts [format "timing after repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# check antennas by the technology's rules
+# The ASAP7 technology LEF states no antenna rules, so this is expected to find nothing.
+check_antennas -report_file $reports/6_antenna.rpt
+
+# route in detail
+detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+puts "detailed route: [detailed_route_num_drvs] violations"
+
+# fill the empty sites
+filler_placement [list FILLERxp5_ASAP7_75t_$first_tag FILLER_ASAP7_75t_$first_tag]
+global_connect
+check_placement -verbose
+check_supplies
+check_macros
+write_db $::env(BUILD_DIR)/6_route.odb
