@@ -52,6 +52,10 @@ module kuching_dre_tb;
   localparam real RESET_MIN = 8 * REG_PERIOD;
   localparam int RESET_CYCLES = 3;
   localparam int STALL_CAPACITY_MIN = 190;
+  localparam int RING_UNITS = 2 * 256 / 8;
+  localparam int SPARSE_FIRST = 5;
+  localparam int SPARSE_SPACING = 100;
+  localparam int STALL_WAIT = 500;
   localparam int POWER_BOUND = 46;
   localparam int DRAIN_SYNC = 8;
   localparam int ACK_RISE_BOUND = 16;
@@ -587,6 +591,7 @@ module kuching_dre_tb;
   int source_pause_per_mille = 0;
   int source_pause_max = 1;
   int source_idle_after_last = 0;
+  int source_spacing = 0;
 
   function automatic void source_idle();
     s_axis_tvalid = 1'b0;
@@ -597,6 +602,8 @@ module kuching_dre_tb;
   endfunction
 
   function automatic int source_gap();
+    if (source_spacing != 0)
+      return source_spacing;
     if (source_pause_per_mille != 0 && $urandom_range(999) < source_pause_per_mille)
       return $urandom_range(source_pause_max, 1);
     if (source_gap_pct != 0 && $urandom_range(99) < source_gap_pct)
@@ -953,6 +960,7 @@ module kuching_dre_tb;
     source_pause_per_mille = pause_per_mille;
     source_pause_max = pause_max;
     source_idle_after_last = 0;
+    source_spacing = 0;
     sink_mode = mode;
     sink_ready_pct = ready_pct;
   endtask
@@ -1001,9 +1009,73 @@ module kuching_dre_tb;
     run_case("literal");
   endtask
 
+  function automatic longint row_out_bytes(input int row);
+    longint bytes = 0;
+    for (int index = out_row_first[row]; index < case_out_beats; index++) begin
+      bytes += $countones(out_mem[index][71:64]);
+      if (out_mem[index][76])
+        break;
+    end
+    return bytes;
+  endfunction
+
+  // Fill the ring with one-beat windows while the output is held. Every window takes one unit, so the
+  // ring binds before the decision queue: once fewer than four units are free the open window fills up
+  // and the input stops.
+  task automatic sparse_hold();
+    int row = -1;
+    int beats;
+    int waited = 0;
+    longint beats_before;
+    longint taken;
+    longint floor_beats = SPARSE_FIRST + (RING_UNITS - 4) + WINDOW_BEATS;
+
+    for (int n = 0; n < case_rows && row < 0; n++)
+      if (in_row_beats[n] >= SPARSE_FIRST && in_row_bytes[n] > 0 && row_out_bytes(n) >= 8 * in_row_bytes[n])
+        row = n;
+    if (row < 0)
+      abort_run($sformatf("%s has no row of %0d beats that grows eightfold", case_name, SPARSE_FIRST));
+    note($sformatf("one-beat windows after %0d beats of row %0d, output held", SPARSE_FIRST, row));
+
+    // send one window of the first beats, then single beats far enough apart to start a window each
+    stream_settings(0, 1, 0, 1, SINK_HOLD, 100);
+    beats_before = in_beats_seen;
+    send_beats(row, 0, SPARSE_FIRST);
+    wait_source(1000);
+    source_spacing = SPARSE_SPACING;
+    send_beats(row, SPARSE_FIRST, in_row_beats[row]);
+    beats = in_row_beats[row];
+    for (int n = 1; beats < 2 * RING_UNITS; n++) begin
+      send_rows(row + n, 1);
+      beats += in_row_beats[(row + n) % case_rows];
+    end
+
+    // wait until a beat has waited STALL_WAIT cycles
+    while (waited < STALL_WAIT) begin
+      @(posedge clk);
+      waited = s_axis_tvalid && !s_axis_tready ? waited + 1 : 0;
+      if (!source_active && source_items.size() == 0) begin
+        fail($sformatf("input did not stop in %0d one-beat windows", beats));
+        break;
+      end
+    end
+    // At least 61 units are taken: the first window's beats, one beat in each of 60 more, and a full open window
+    taken = in_beats_seen - beats_before;
+    figure("sparse_capacity_beats", taken);
+    if (taken < floor_beats)
+      fail($sformatf("%0d beats taken in one-beat windows with the output held, fewer than %0d", taken, floor_beats));
+
+    // release the output and check every row
+    source_spacing = 0;
+    sink_mode = SINK_RANDOM;
+    sink_ready_pct = 75;
+    drain(20000);
+  endtask
+
   task automatic test_r32();
     stream_settings(10, 3, 0, 1, SINK_RANDOM, 75);
     run_case("r32_one_byte");
+    sparse_hold();
   endtask
 
   task automatic test_long_match();
