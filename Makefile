@@ -22,7 +22,7 @@ TIMED = /usr/bin/time -f "stage time: %e s wall, %M kB peak memory"
 DESIGN_KEY = $(shell python3 flow/common/design.py $(1) $(2))
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-gplace tile-place tile-cts tile-route tile-final tile-signoff tile-check tile-ir tile-early test-check-floorplan ci ci-tile ci-tile-early ci-floorplan
+.PHONY: FORCE own-checks own-checks-test signoff tile-synth tile-floorplan tile-pdn tile-gplace tile-place tile-cts tile-route tile-final tile-signoff tile-check tile-ir tile-early test-check-floorplan ci ci-tile ci-tile-early ci-floorplan
 
 # write a stamp of input contents, touched only when they change
 # $(1) files, $(2) settings
@@ -147,6 +147,17 @@ test-check-floorplan:
 # landing checks
 ci:
 	bash scripts/ci.sh
+
+# the project's own checks on the final databases, and each on a bad input
+own-checks:
+	bash scripts/own_checks.sh run
+
+own-checks-test:
+	bash scripts/own_checks.sh test
+
+# every level from its sources to GDS, its sign-off and the own checks
+signoff:
+	bash scripts/signoff.sh
 
 ci-tile: $(T)/4_gplace.odb
 

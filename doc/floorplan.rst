@@ -171,17 +171,17 @@ Every flip-flop is a scan flip-flop. Synthesis maps registers to
 ``DFFHQNx*`` cells, and the floorplan stage swaps each for the ``SDFHx*`` cell
 of the same size and Vt, with ``SE`` on ``scan_en``. After global placement
 the flip-flops are sorted from left to right and cut into
-``TILE_SCAN_CHAINS`` (4) strips of equal count, so the chains differ by at
-most one flip-flop. Within its strip a chain runs down and up in an even
-number of columns about 4 um wide, so it starts and ends near the top edge
-where ``scan_in`` and ``scan_out`` are. The RTL's tie on each ``scan_out`` is
-removed when its chain is connected.
+``TILE_SCAN_CHAINS`` (5) strips of equal count, so the chains differ by at
+most one flip-flop. Within its strip a chain takes the flip-flops of one clock
+net after another, from the top of the tile down, and runs down and up in
+columns about 4 um wide within each net. Neighbours on a chain then share a
+branch of the clock tree, and their shift paths need few hold buffers (403 in
+the tile, against 3,084 when chains followed location alone). The RTL's tie
+on each ``scan_out`` is removed when its chain is connected.
 
 ``SDFH`` has only the inverted output ``QN``, so each stage inverts the shifted
-data. A bit from ``scan_in`` is held true in the first flip-flop of a chain,
-inverted in the second, true in the third, and so on. It leaves ``scan_out``
-inverted once for each flip-flop, so a chain of odd length inverts it and the
-present chains of 1,714 do not.
+data. A bit leaves ``scan_out`` inverted once for each flip-flop, so a chain
+of odd length inverts it.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +189,32 @@ present chains of 1,714 do not.
    * - Chain
      - Flip-flops
    * - 0 to 3
-     - 1,714 each (6,856 in all)
+     - 1,371 each
+   * - 4
+     - 1,372 (6,856 in all)
 
 The clock gates take their test enable from ``test_mode`` in the RTL.
+
+Clock tree and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's clock enters on ``clk`` and passes 16 clock gates (``ICGx1``),
+one for each table and buffer group. The tree builder uses ``BUFx4``,
+``BUFx8`` and ``BUFx12`` of the first Vt, and clock wires are estimated on M5.
+It balances the gated branches against the free ones with delay buffers, so a
+gate's clock pin stands about 190 ps ahead of the registers that it feeds. The
+registers' mean clock arrival from the ``clk`` pin is the tile's insertion
+delay, which the top must lead by (see Top, Clock tree).
+
+Every port budget counts from that mean arrival. Data inputs and outputs
+leave half of the period to the top. The tile reset keeps three quarters,
+because it fans out to every flip-flop and to the table clock gates through a
+tree of its own, while the top drives it from one spine register per arm.
+After the tree the constraints are read again, and setup and hold are
+repaired at SS and FF together, with ``scan_en`` free so that the shift paths
+get hold buffers too. The hold repair keeps 6 ps beyond the 8 ps uncertainty,
+because hold inside a block reads a few ps worse in a flat analysis of the
+chip than in the block alone.
 
 Top
 ---

@@ -5,7 +5,7 @@ TOP_SDC ?= constraints/kuching_dre.sdc
 TOP_BUILD ?= build/kuching_dre
 TOP_THREADS ?= 6
 VIEWS ?= build/views
-TILE_DB ?= $(TILE_BUILD)/7_route.odb
+TILE_DB ?= $(TILE_BUILD)/final.odb
 TOP_PACKAGE ?= rtl/dre_pkg.sv
 FAKERAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
@@ -126,7 +126,7 @@ top-pdn: $(K)/sources.csv $(K)/reports/3_pdn.png
 top-place: $(K)/4_place.odb $(K)/reports/4_place.png
 top-cts: $(K)/5_cts.odb
 top-route: $(K)/6_route.odb
-top-final: $(K)/final.gds $(K)/reports/6_route.png
+top-final: $(K)/final.gds $(K)/reports/final.png
 
 # sign-off of the whole top, every check, after the tile's
 top-signoff: $(K)/final.gds

@@ -4,7 +4,7 @@ design = "designs/dre_tile.json"
 
 [files]
 synth = "build/dre_tile/1_synth.v"
-odb = "build/dre_tile/7_route.odb"
+odb = "build/dre_tile/final.odb"
 gds = "build/dre_tile/final.gds"
 
 [[mode]]

@@ -9,7 +9,7 @@ views = "build/views"
 
 [files]
 synth = "build/kuching_dre/1_synth.v"
-odb = "build/kuching_dre/6_route.odb"
+odb = "build/kuching_dre/final.odb"
 gds = "build/kuching_dre/final.gds"
 
 [[mode]]

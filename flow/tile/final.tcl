@@ -1,4 +1,4 @@
-# Tile final reports, netlist and DEF
+# Tile fill, final reports, netlist and DEF
 
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
@@ -7,6 +7,16 @@ set ::clock_tree_built 1
 read_constraints $::env(TILE_SDC) func
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
+
+# fill the empty sites with fillers of every Vt
+# Each filler must match the implant of its neighbours, so the fillers of all three Vts are offered.
+set fillers {}
+foreach vt $vts { foreach size {FILLERxp5 FILLER} { lappend fillers ${size}_ASAP7_75t_[dict get $vt_tag $vt] } }
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies
+write_db $::env(BUILD_DIR)/final.odb
 
 # write the hand-off netlist and the DEF for streaming
 write_verilog $::env(BUILD_DIR)/final.v

@@ -1,4 +1,4 @@
-# Tile routing and fill
+# Tile routing
 
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
@@ -40,13 +40,9 @@ puts [format "timing after repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f
 check_antennas -report_file $reports/7_antenna.rpt
 
 # route in detail
-detailed_route -output_drc $reports/7_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M6 -verbose 1
+detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 set markers [detailed_route_num_drvs]
 puts "detailed route: $markers violations"
 
-# fill the empty sites
-filler_placement [list FILLERxp5_ASAP7_75t_$first_tag FILLER_ASAP7_75t_$first_tag]
-global_connect
-check_placement -verbose
 check_supplies
 write_db $::env(BUILD_DIR)/7_route.odb

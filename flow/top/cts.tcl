@@ -46,8 +46,8 @@ estimate_parasitics -placement
 set top_latency [mean_clock_arrival clk SS]
 puts [format "clock: top registers' mean clk arrival %.1f ps at SS" $top_latency]
 
-# list the ungated tree nets of clk with their drivers
-# A tap must sit before any clock gate, so the walk passes buffers and inverters only.
+# list the ungated tree nets of clk
+# An SRAM tap must sit before any clock gate, so the walk passes buffers and inverters only.
 proc tree_nets {root} {
   set found {}
   set queue [list $root]
@@ -67,31 +67,22 @@ proc tree_nets {root} {
   return $found
 }
 
-proc pin_of {iterm} {
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  return [get_pins [string map {[ \\[ ] \\]} $name]]
-}
-
-proc net_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [get_property [pin_of $iterm] arrival_max_rise] }
-  }
-  return [get_property [get_ports [[lindex [$net getBTerms] 0] getName]] arrival_max_rise]
-}
-
 proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# distance in um from a net's driver to a point
+# distance in um from the nearest pin of a net to a point
 proc net_distance {net x y} {
-  set boxes {}
+  set best 1e18
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lappend boxes [$iterm getBBox] }
+    lassign [center [$iterm getBBox]] px py
+    set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
   }
-  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
-  lassign [center [lindex $boxes 0]] px py
-  return [expr {double(abs($px - $x) + abs($py - $y)) / $::dbu}]
+  foreach bterm [$net getBTerms] {
+    lassign [center [$bterm getBBox]] px py
+    set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+  }
+  return [expr {double($best) / $::dbu}]
 }
 
 set clock_nets [tree_nets [[$block findBTerm clk] getNet]]
@@ -102,8 +93,6 @@ foreach net $clock_nets {
         [regexp {^(SDFH|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} { lappend leaf_nets $net; break }
   }
 }
-set arrival {}
-foreach net $clock_nets { dict set arrival $net [net_arrival $net] }
 puts "clock: [llength $clock_nets] ungated clk tree nets, [llength $leaf_nets] of them drive registers"
 
 # hang each SRAM on the nearest register leaf
@@ -118,44 +107,99 @@ foreach entry $detached {
   puts [format "clock: %s on %s, %.1f um away" [$inst getName] [$net getName] $distance]
 }
 
-# tap each tile's clock gate where its registers' mean arrival meets the top's
-# The tile's registers see the clock its own tree latency after the pin, so the pin must lead the top's registers by that much.
+# give the tile clock gates a net of their own from the clock port
+# The tile's registers see the clock its own tree latency after the pin, so the pins must lead the top's registers by that
+# much. A net over the eight gates alone is far shallower than the register tree, which spans every cell of the top.
 set tile_latency [string trim [read [set channel [open $views/dre_tile_latency_ss.txt]]]]
 close $channel
 set target [expr {$top_latency - $tile_latency}]
 puts [format "clock: tile tree %.1f ps at SS, so each tile pin's target is %.1f ps" $tile_latency $target]
-set tile_report {}
+set root_net [[$block findBTerm clk] getNet]
+set tile_net [odb::dbNet_create $block tile_clk]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$tag] tile_clk_root]
+[$root_buffer findITerm A] connect $root_net
+[$root_buffer findITerm Y] connect $tile_net
+lassign [center [[$block findBTerm clk] getBBox]] x y
+$root_buffer setLocation $x $y
+$root_buffer setPlacementStatus PLACED
+set gates {}
 foreach entry $detached {
   lassign $entry inst iterm old_net
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} continue
-  regexp {gen_tile_clock\[(\d+)\]} [$inst getName] -> k
-  set pin [get_pins u_tile_$k/clk]
-  lassign [center [$iterm getBBox]] x y
+  if {![regexp {gen_tile_clock\\?\[(\d+)\\?\]} [$inst getName] -> k]} { error "no tile index in [$inst getName]" }
+  $iterm connect $tile_net
+  lappend gates [list $k $inst $iterm]
 
-  # try the nearest nets whose own arrival leaves room for the gate and its wire
-  set ranked {}
-  foreach net $clock_nets {
-    set distance [net_distance $net $x $y]
-    set early [expr {[dict get $arrival $net] - $target}]
-    if {$early > 0} continue
-    lappend ranked [list [expr {$distance - $early}] $net]
-  }
-  if {![llength $ranked]} { set ranked [list [list 0 [[$block findBTerm clk] getNet]]] }
-  set best {}
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
-    set net [lindex $candidate 1]
-    $iterm connect $net
-    estimate_parasitics -placement
-    set at [get_property $pin arrival_max_rise]
-    if {![llength $best] || abs($at - $target) < abs([lindex $best 0] - $target)} { set best [list $at $net] }
-    $iterm disconnect
-  }
-  lassign $best at net
-  $iterm connect $net
-  lappend tile_report [format "u_tile_%d: tap %s, pin arrival %.1f ps, target %.1f ps" $k [$net getName] $at $target]
+  # move the gate next to its tile's clock pin
+  # ICGx1 is too weak for a long wire to the tile, which would add its delay to the tile's clock alone.
+  lassign [center [[[$block findInst u_tile_$k] findITerm clk] getBBox]] px py
+  $inst setLocation $px [expr {$py + 2 * [[$inst getMaster] getHeight]}]
+  $inst setPlacementStatus PLACED
 }
+
+# buffer the gates' net by its wire length
+# A second tree builder call on this net stops in its characterization (CTS-0065), so the net is buffered as a long wire.
 estimate_parasitics -placement
-foreach line $tile_report { puts "clock: $line" }
+repair_clock_nets
+detailed_placement
+
+# delay the gates that the net reaches early
+# Buffers go in one at a time in front of a gate, each timed before the next, until the tile's pin is within half a
+# buffer's delay of the target. A late tile is left as it is.
+estimate_parasitics -placement
+foreach gate $gates {
+  lassign $gate k inst iterm
+  set pin [get_pins u_tile_$k/clk]
+  lassign [$inst getLocation] x y
+  set count 0
+  set step 30.0
+  while {[set at [get_property $pin arrival_max_rise]] + $step / 2 < $target && $count < 12} {
+    set net [$iterm getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$tag] tile_clk_delay_${k}_$count]
+    set delayed [odb::dbNet_create $block tile_clk_delayed_${k}_$count]
+    $iterm disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    $iterm connect $delayed
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set step [expr {max(10.0, [get_property $pin arrival_max_rise] - $at)}]
+    incr count
+  }
+  puts [format "clock: u_tile_%d gets %d delay buffers, pin at %.1f ps" $k $count [get_property $pin arrival_max_rise]]
+}
+global_connect
+detailed_placement
+
+# take delay buffers out again where legalizing them made a tile late
+# The legalizer spreads each stack of buffers along the row, and the wires between them add delay that the first pass
+# could not see.
+estimate_parasitics -placement
+foreach gate $gates {
+  lassign $gate k inst iterm
+  set pin [get_pins u_tile_$k/clk]
+  set removed 0
+  while {[get_property $pin arrival_max_rise] > $target + 15.0} {
+    set net [$iterm getNet]
+    set delay [[lindex [lmap term [$net getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0] getInst]
+    if {![string match tile_clk_delay_* [$delay getName]]} break
+    set upstream [[$delay findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $iterm connect $upstream
+    incr removed
+  }
+  if {$removed} { puts "clock: u_tile_$k late after legalizing, $removed delay buffers removed" }
+}
+
+# report each tile pin's arrival against the target
+estimate_parasitics -placement
+foreach gate $gates {
+  lassign $gate k inst iterm
+  puts [format "clock: u_tile_%d pin arrival %.1f ps, target %.1f ps" $k \
+    [get_property [get_pins u_tile_$k/clk] arrival_max_rise] $target]
+}
 repair_clock_nets
 detailed_placement
 global_connect
@@ -166,10 +210,10 @@ estimate_parasitics -placement
 report_clock_skew > $reports/5_cts_skew.rpt
 puts [format "timing after the tree: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# repair setup, then hold with a margin for flat timing
+# repair setup, then hold with a small margin
 repair_design
 repair_timing -setup -skip_pin_swap -max_passes 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -178,7 +222,8 @@ check_supplies
 check_macros
 
 # report every sign-off mode
-foreach mode {func tiles_off shift} {
+# Case analysis stays from one mode to the next, so tiles_off, which holds the clamps shut, comes after shift.
+foreach mode {func shift tiles_off} {
   read_constraints $::env(TOP_SDC) $mode
   estimate_parasitics -placement
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \

@@ -1,4 +1,4 @@
-# Top final reports, netlist and DEF
+# Top fill, final reports, netlist and DEF
 
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
@@ -11,6 +11,16 @@ set ::clock_tree_built 1
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
+# fill the empty sites with fillers of every Vt
+# Each filler must match the implant of its neighbours, so the fillers of all three Vts are offered.
+set fillers {}
+foreach vt $vts { foreach size {FILLERxp5 FILLER} { lappend fillers ${size}_ASAP7_75t_[dict get $vt_tag $vt] } }
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies
+write_db $::env(BUILD_DIR)/final.odb
+
 # write the hand-off netlist and the DEF for streaming
 write_verilog $::env(BUILD_DIR)/final.v
 write_def $::env(BUILD_DIR)/final.def
@@ -18,7 +28,8 @@ write_def $::env(BUILD_DIR)/final.def
 # time every mode on extracted parasitics, setup at SS and hold at FF
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-foreach mode {func tiles_off shift} {
+# Case analysis stays from one mode to the next, so tiles_off, which holds the clamps shut, comes after shift.
+foreach mode {func shift tiles_off} {
   read_constraints $::env(TOP_SDC) $mode
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     -corner SS > $reports/7_final_setup_$mode.rpt

@@ -1,4 +1,4 @@
-# Top routing and fill
+# Top routing
 
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
@@ -27,7 +27,7 @@ puts [format "timing at global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -max_passes 5
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/6_groute_incremental.rpt
@@ -40,13 +40,9 @@ puts [format "timing after repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f
 check_antennas -report_file $reports/6_antenna.rpt
 
 # route in detail
-detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 puts "detailed route: [detailed_route_num_drvs] violations"
 
-# fill the empty sites
-filler_placement [list FILLERxp5_ASAP7_75t_$first_tag FILLER_ASAP7_75t_$first_tag]
-global_connect
-check_placement -verbose
 check_supplies
 check_macros
 write_db $::env(BUILD_DIR)/6_route.odb
