@@ -53,8 +53,8 @@ python3 model/gen_cases.py --out "$out/cases" >"$out/cases.log" 2>&1 && diff -r 
 record cases $?
 
 # Function checks of both levels, and the tile flow, side by side
-start tile-function signoff run signoff/dre_tile.toml --only lock,design,bench,mutants -j 3 --out "$out/signoff-tile"
-start top-function signoff run signoff/kuching_dre.toml --only lock,design,bench,mutants -j 5 --out "$out/signoff-top"
+start tile-function signoff run signoff/dre_tile.toml --only lock,design,bench,mutants,coverage -j 3 --out "$out/signoff-tile"
+start top-function signoff run signoff/kuching_dre.toml --only lock,design,bench,mutants,coverage -j 5 --out "$out/signoff-top"
 start tile-flow make ci-tile THREADS=6
 wait
 finish tile-function

@@ -26,7 +26,14 @@ puts [format "timing at global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 global_route -start_incremental
 repair_design
+
+# repair setup in func, hold with the test controls free
+# The flow mode times scan_en at the core period, into tile pins whose own trees take longer than that, so setup repair
+# there would spend its passes on paths that only shift mode uses, at 5 ns.
+read_constraints $::env(TOP_SDC) func
 repair_timing -setup -skip_pin_swap -max_passes 5
+read_constraints $::env(TOP_SDC) flow
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement
 global_connect
