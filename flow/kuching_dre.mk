@@ -19,7 +19,7 @@ TILE_VIEW_FILES = $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_ti
 K := $(TOP_BUILD)
 TOP_ENV = BUILD_DIR=$(K) VIEWS_DIR=$(VIEWS) THREADS=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-signoff top-early tile-views signoff
+.PHONY: handoff top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-signoff top-early tile-views signoff
 
 # tile views from the tile's placed or routed database
 # Only this target writes them, so a tile run in progress never starts a view run from the top's targets.
@@ -135,3 +135,12 @@ top-signoff: $(K)/final.gds
 # constraints of the synthesized netlist against the specification's limits
 top-early: $(K)/1_synth.v
 	signoff run signoff/kuching_dre.toml --early $< --out $(K)/signoff-early
+
+# hand-off views of both levels in one folder
+HANDOFF ?= build/handoff
+handoff: $(TILE_BUILD)/final.gds $(K)/final.gds
+	@mkdir -p $(HANDOFF)/dre_tile $(HANDOFF)/kuching_dre
+	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef $(TILE_SDC) $(HANDOFF)/dre_tile/
+	cp $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_tile_tt.lib $(VIEWS)/dre_tile_ff.lib $(HANDOFF)/dre_tile/
+	cp $(K)/final.gds $(K)/final.v $(K)/final.spef $(TOP_SDC) upf/kuching_dre.upf $(HANDOFF)/kuching_dre/
+	@echo "handoff: views of both levels in $(HANDOFF)"

@@ -2,11 +2,12 @@ Runs
 ====
 
 Each run below decided something about the flow or the floorplan, and has its
-own record beside this file. Timing is at the SS corner with ideal clocks, 5%
-derates and 27 ps of setup uncertainty; hold is before the clock tree, so it
-only shows that nothing is broken. Overflow is from a global route of the
-placed database, which is not kept. No run went past placement, so none has a
-DRC result.
+own record beside this file. Setup timing is at the SS corner with 5% derates
+and 27 ps of setup uncertainty. Up to placement the clocks are ideal and hold
+only shows that nothing is broken. From the clock tree on, clocks are
+propagated and hold is at the FF corner with 8 ps of uncertainty; the figures
+are the flow's own, on estimated parasitics, unless the row says otherwise.
+Overflow is from global routing.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +84,27 @@ DRC result.
      - not run
      - not run
      - 41,106 cells, 29.0%
+   * - tile-06-clock-tree (first pass)
+     - Clock tree
+     - -53.9 ps
+     - -6,339.9 ps
+     - +6.8 ps
+     - not run
+     - not run
+     - 5,515.3 um2, 60.1%
+   * - tile-06-clock-tree (second pass)
+     - Clock tree
+     - -3.2 ps
+     - -14.1 ps
+     - +4.9 ps
+     - not run
+     - not run
+     - 5,189.1 um2, 56.5%
+   * - top-01-clock-tree
+     - Clock tree
+     - -140.5 ps (func), -87.5 ps (tiles_off)
+     - -7,559.0 ps (func)
+     - -176.9 ps
+     - not run
+     - not run
+     - 51,410 cells, 85,693 um2, 29.4%

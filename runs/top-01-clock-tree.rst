@@ -55,3 +55,39 @@ modes in the order func, tiles_off, shift, and case analysis stays from one
 mode to the next. The clamp enables held at 0 by tiles_off then clashed with
 the 1 that test_mode gives them in shift (933 STA-1521 warnings, which the
 flow refuses). The loop now reads shift before tiles_off.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Pin arrival at SS
+     - Against the 368.4 ps target
+   * - 0, 1, 4, 5
+     - 364.8, 372.4, 380.1, 368.9 ps
+     - within 12 ps
+   * - 2, 3, 6, 7
+     - 389.6, 440.1, 424.9, 449.5 ps
+     - 21 to 81 ps late
+
+After repair, on placement estimates:
+
+.. code-block:: text
+
+   timing func: setup WNS -140.5 ps, TNS -7559.0 ps, hold WNS -176.9 ps
+   timing shift: setup WNS 1736.1 ps, TNS 0.0 ps, hold WNS -4.2 ps
+   timing tiles_off: setup WNS -87.5 ps, TNS -5313.2 ps, hold WNS -176.9 ps
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The hold misses are inside the top, not at the tiles, since tiles_off shows the
+same figure. The worst runs from ``map_2[73]`` in the composition unit to
+``map_vector[245]`` (a scan shift path): the gated branch of
+``u_compose.u_map_gate`` reaches its registers at 304 ps at FF and the
+ungated register branch reaches ``map_vector`` at 498 ps. The tree builder
+added ten ``delaybuf`` cells on the ungated branch, and the repair of long
+clock wires after it added ``wire*`` buffers of 50 to 80 ps on some leaves, so
+the gated and ungated branches are 194 ps apart. The tree was kept for routing
+because of the time left. Balancing the gated branches of the top, and the
+long leaf wires of a 29% full die, is the next work on the top's tree.

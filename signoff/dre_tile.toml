@@ -39,3 +39,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out to 0"
+
+# The heaviest load: random tables whose trackers never merge, on random bytes
+[power]
+workload = "test=random"

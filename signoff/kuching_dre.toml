@@ -6,11 +6,13 @@ patience = 3
 # The tile's views come from the tile's own database (make tile-views).
 [vars]
 views = "build/views"
+odb = "build/kuching_dre/final.odb"
+gds = "build/kuching_dre/final.gds"
 
 [files]
 synth = "build/kuching_dre/1_synth.v"
-odb = "build/kuching_dre/final.odb"
-gds = "build/kuching_dre/final.gds"
+odb = "$odb"
+gds = "$gds"
 
 [[mode]]
 name = "func"
@@ -98,6 +100,14 @@ scheme = "qualified"
 from = ["reg_we", "reg_addr", "reg_wdata", "u_regs.read_data"]
 modes = ["func", "tiles_off"]
 reason = "held by the four-phase handshake and sampled only once the synchronized request or acknowledge is seen"
+
+# Chain 5 ends on its run of reg_clk flops, so its scan_out, which the SDC times against clk, is launched by reg_clk.
+[[crossing]]
+scheme = "other"
+from = ["reg_rdata[12]"]
+to = ["scan_out"]
+modes = ["func", "tiles_off"]
+reason = "scan output only: scan_out is held at the flop's value and read by the tester in shift mode, where both clocks come from one source; nothing in the design samples it"
 
 # In shift the tester holds every asynchronous input still and clocks clk and reg_clk together, so each synchronizer
 # stage is only a chain stage behind its scan mux.

@@ -25,6 +25,10 @@ def main():
             match = INSTANCE.match(line)
             if match and match.group(1) not in KEYWORDS:
                 masters[match.group(1)] += 1
+    # leave out fill and taps, which a routed netlist lists but which hold no logic
+    physical = {m: n for m, n in masters.items() if m.startswith(("FILLER", "TAPCELL", "DECAP"))}
+    for master in physical:
+        del masters[master]
     total = sum(masters.values())
     if total == 0:
         sys.exit(f"cell_report: no cell instance found in {args.netlist}")
@@ -38,7 +42,8 @@ def main():
     gates = sum(n for m, n in masters.items() if m.startswith("ICG"))
     slvt_pct = 100.0 * by_vt["SLVT"] / total
 
-    lines = [f"cells       {total}", f"flops       {flops}", f"clock gates {gates}"]
+    lines = [f"cells       {total}", f"flops       {flops}", f"clock gates {gates}",
+             f"fill, taps  {sum(physical.values())} (not counted)"]
     for vt in ("LVT", "RVT", "SLVT", "SRAM", "other"):
         if by_vt[vt]:
             lines.append(f"{vt:<11} {by_vt[vt]:>7}  {100.0 * by_vt[vt] / total:5.1f}%")
@@ -49,7 +54,7 @@ def main():
     text = "\n".join(lines) + "\n"
     with open(args.report, "w") as report:
         report.write(text)
-    print("\n".join(lines[:8]))
+    print("\n".join(lines[:9]))
 
     # hold the SLVT share to its limit
     if slvt_pct > args.slvt_max_pct:

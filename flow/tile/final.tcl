@@ -25,6 +25,7 @@ write_def $::env(BUILD_DIR)/final.def
 # time on extracted parasitics, setup at SS and hold at FF
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/final.spef
 foreach mode {func shift} {
   if {$mode ne "func"} { read_constraints $::env(TILE_SDC) $mode }
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
