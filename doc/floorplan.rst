@@ -398,6 +398,25 @@ that differ by at most one flip-flop. The reg_clk flip-flops form one run at
 the end of the chain whose strip holds most of them, behind a ``DLLx1`` lockup
 latch clocked by ``clk``. No chain ends on the first stage of a synchronizer.
 
+Clock tree
+~~~~~~~~~~
+
+The tree builder builds the register trees of ``clk`` and ``reg_clk`` over the
+top's flip-flops and clock gates, with the same buffers as the tile. The two
+SRAM clock pins and the eight tile clock gates are taken off ``clk`` first.
+Each SRAM is then hung on the nearest leaf of the register tree, so that it is
+clocked with the registers around it.
+
+A tile's registers see the clock its own tree latency after the tile's
+``clk`` pin (202 ps at SS on the routed tile), so the pin must lead the top's
+registers by that much. The eight tile clock gates get a net of their own from
+a ``BUFx12`` at the clock port, each gate stands beside its tile's ``clk`` pin,
+and the net is buffered by wire length. Delay buffers in front of a gate, each
+timed before the next, raise an early tile toward the target, and are taken
+out again where legalizing them made the tile late. The target is the top's
+mean register arrival less the tile's latency from ``dre_tile_latency_ss.txt``,
+which ``make tile-views`` writes beside the views.
+
 Running the flow
 ~~~~~~~~~~~~~~~~
 
@@ -420,5 +439,7 @@ Running the flow
        ``reports``
 
 The OpenROAD stages use 6 threads (``TOP_THREADS``). ``tile-views`` takes the
-tile's placed database by default. Point ``TILE_DB`` at the routed one once it
-exists.
+tile's final database (``build/dre_tile/final.odb``) by default. The later
+stages are ``top-cts`` (``5_cts.odb``), ``top-route`` (``6_route.odb``) and
+``top-final`` (``final.odb``, ``final.v``, ``final.spef`` and ``final.gds``
+with the tile's GDS merged in).

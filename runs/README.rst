@@ -108,3 +108,19 @@ Overflow is from global routing.
      - not run
      - not run
      - 51,410 cells, 85,693 um2, 29.4%
+   * - tile-07-route
+     - GDS, whole sign-off (signoff-tile-01)
+     - -27.4 ps (sign-off, SS)
+     - -524.2 ps
+     - +1.5 ps (sign-off, FF)
+     - 0
+     - 0 router violations; DRC passes on 36 of 104 windows
+     - 5,159.5 um2, 56.6%
+   * - top-02-route
+     - Global route, stopped; sign-off on the clock tree database
+     - -1,427.5 ps (flow mode, at global route)
+     - -6,569,633 ps
+     - -258.0 ps
+     - 34,422
+     - not run
+     - 46,137 cells

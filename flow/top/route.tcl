@@ -16,9 +16,11 @@ file mkdir $reports
 # route signals on M2 to M7
 # M8 and M9 carry the grids and the bumps.
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M7 0.25
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_groute_congestion.rpt -verbose
+# Nets cannot cross the tiles, whose views block M2 to M7, or the notch. The first global route still overflowed after 15
+# extra iterations of about a minute each, so M2 keeps the adjustment of the layers above it and the detailed router
+# takes what is left after three.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $reports/6_groute_congestion.rpt -verbose
 
 # repair what global routing shows
 estimate_parasitics -global_routing
@@ -37,7 +39,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $reports/6_groute_incremental.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_groute_incremental.rpt
 estimate_parasitics -global_routing
 puts [format "timing after repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
@@ -47,7 +49,8 @@ puts [format "timing after repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f
 check_antennas -report_file $reports/6_antenna.rpt
 
 # route in detail
-detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+# Bound the passes, so that a congested first pass still ends with a database whose violations can be read.
+detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 5 -verbose 1
 puts "detailed route: [detailed_route_num_drvs] violations"
 
 check_supplies

@@ -9,58 +9,91 @@ speculatively on 32-byte chunks, one chunk each, and an always-on top
 chunk boundaries and writes the rows out through two `fakeram_256x64` staging
 SRAMs. The target is ASAP7 at 1.125 GHz (888 ps).
 
-![Top level after placement](doc/images/kuching_dre_place.png)
+![Routed tile](doc/images/dre_tile_route.png)
 
-The top is an L around the chip's DRAM controller (the notch, upper right, is
-blocked on every layer), with tiles 0 to 3 along the bottom arm, tiles 4 to 7
-up the left arm, and the top's logic and SRAMs at the elbow.
+The routed tile above (123.984 x 77.490 um, all 253 signal pins on its top
+edge) is placed eight times in the top, an L around the chip's DRAM controller
+(the notch, upper right, is blocked on every layer), with tiles 0 to 3 along
+the bottom arm, tiles 4 to 7 up the left arm, and the top's logic and SRAMs at
+the elbow.
 
 ## Status
 
 **Nothing is signed off.** Only a `signoff` run that ends in `SIGNOFF PASS` at
-every level is a sign-off, and no such run has been made. The design is at its
-first complete pass: RTL, testbenches, constraints and the flow through
-placement at both levels. Clock trees, routing, GDS and the full sign-off runs
-are open; so are the RTL freeze and coverage.
+every level is a sign-off, and no such run has been made. The tile is routed
+with no router violation and streamed to GDS, and has had a whole sign-off run.
+The top has its clock trees but is not routed: global routing overflows where
+nets must pass the tiles and the notch, and its sign-off run was made on the
+clock tree database, so every check that needs wires fails there.
+
+RTL is frozen at commit b1032a9 (the RTL has not changed since). From here on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
+
+Figures come from commit c57f9ff plus the flow changes committed with this
+table, in the runs named; each run has a record in `runs/`.
 
 | Target (specification) | Measured | Where it comes from |
 |---|---|---|
-| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | After placement, ideal clocks: tile -2.8 ps, top +5.5 ps (func), +11.0 ps (tiles_off); target after placement -45 ps | run landing-placement, commit d76c5a6 |
-| Hold at FF, 8 ps uncertainty | not measured (no clock tree yet) | |
-| Eight bytes per cycle (`bytes_per_kcycle` 8000) | 8000 | testbench run `workload` |
+| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile, routed and extracted: setup -27.4 ps in func at SS, 56 of 13,728 endpoints, TNS -0.52 ns. Top: not routed; -140.5 ps (func) on placement estimates after the tree | tile sign-off run (`build/signoff/dre_tile`), runs tile-07-route and top-01-clock-tree |
+| Hold at FF, 8 ps uncertainty | Tile: met in func and shift (sign-off). Top: -176.9 ps on placement estimates, in the top's own registers | tile sign-off run, run top-01-clock-tree |
+| Modes func, tiles_off, shift | Tile func and shift timed by sign-off; the top's modes timed by the flow only | as above |
+| Eight bytes per cycle (`bytes_per_kcycle` 8000) | 8000 | testbench run `workload`, sign-off bench check at both levels |
 | One idle cycle after each 288-byte row | 7784 of 7784 offered (`gap_bytes_per_kcycle`) | testbench run `rate_gap` |
 | Carry update in one cycle, true start back within 11 cycles | 10 cycles (RTL structure, tile assertion on every window) | `doc/specification.rst`, "Cycle budget" |
-| Tile about 26,000 cells, `NSTATES` 12 to 20 | 28,406 synthesized at `NSTATES` 20 (14,475 at 16 and 11,849 at 12 in the trial), 30,111 placed | run landing-placement, commit d76c5a6 |
-| Top about 17,000 cells of its own, ceiling 34,000 | 32,946 synthesized (over the estimate, under the ceiling) | run landing-placement, commit d76c5a6 |
-| SLVT at most 28% of cells | tile 10.4%, top 6.8% synthesized | synthesis cell reports, run landing-placement |
-| Tile utilization 58%, channels at most 12 um | 54.7% placed (58% expected after tree and repair, `doc/floorplan.rst`); channels 10.8 um branches, 2.16 um gaps | run landing-placement |
-| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | not measured | |
-| Every tile output clamped | pass on the synthesized top netlist (930 clamped bits) | `scripts/check_clamps.py` |
-| Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372, top 7 of 1,370 | run landing-placement |
+| Tile about 26,000 cells, `NSTATES` 12 to 20 | 28,406 synthesized at `NSTATES` 20, 30,179 routed (without fill and taps) | tile synthesis and run tile-07-route |
+| Top about 17,000 cells of its own, ceiling 34,000 | 32,946 synthesized (over the estimate, under the ceiling), 46,137 after the clock tree and repair | top synthesis, run top-01-clock-tree |
+| SLVT at most 28% of cells | tile 3.8% routed, top 3.1% after the tree (fill and taps left out) | `flow/common/cell_report.py` on `build/dre_tile/final.v` and the top's clock tree netlist |
+| Tile utilization 58% | 56.6% routed (cells and taps) | `make own-checks`, floorplan check with the final band of 56 to 60% |
+| Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's clock tree database |
+| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile 0.12% (0.87 mV) at 8.69 mW (TT, run `random`); top not measured | tile sign-off run; the top's needs routing |
+| Every tile output clamped | fails on the top's clock tree netlist: 17 bits reach a repair buffer ahead of their clamp | `scripts/check_clamps.py`, run top-02-route |
+| Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372, top 7 of 1,370; every one of the 47 chains shifts a random stream intact | scan shift simulation on the routed tile and the top's clock tree netlist |
+| Four-state simulation: no control output unknown after reset | pass at RTL and on the netlists (routed tile; top after its clock tree, with eight routed tiles) | `make xcheck` |
+| Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the same netlists: 6 rows (86 beats) match the model, no unknown on 3,010 nets past the clamps | `make power-sim` |
+| UPF for both domains, read by a tool | read by OpenROAD; fails on the top's clock tree database, where repair resized five clamps | `make upf-check` |
+| Flat timing of the whole design | not run on final data (no routed top); the script fails on all six of its bad inputs | `make flat-sta`, `flat-sta-test` |
+| Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | `signoff run --only coverage` at both levels |
+| Mutants 26 of 30, 14 of 20 in control logic | tile 28 and 19, top 26 and 17 | `signoff run --only mutants` at both levels |
 
 Closed: the specification and interface, the reference model and its cases,
-the full-size RTL at `NSTATES` 20, both testbenches (every run passes under
-`signoff run --only bench` at both levels), constraints for every mode, and the
-flow through placement at both levels with the floorplan, grids, bumps and
-scan chains.
+the full-size RTL at `NSTATES` 20, both testbenches, constraints for every
+mode, the tile's flow to GDS (clock tree, repair at SS and FF together,
+routing, fill, stream-out, views for the top), the top's flow through its
+clock trees, and the project's own checks (flat timing, scan shift, four-state
+reset and power-down simulations, UPF read-back, clamps, SLVT share,
+utilization and channels), each seen to fail on a bad input. The flat timing
+has so far run only on views of the placed databases, since the top has no
+routed parasitics.
 
-Open:
+Open, largest first:
 
-- Clock trees, routing, GDS, the tile's final views and every sign-off check
-  after placement, at both levels.
-- Mutants of the top: 25 of 30 caught (the bar is 26) in the CI run on a clean
-  clone of commit 9ac517a; the survivors are listed in `signoff/pending` with
-  their causes. The tile passes (28 of 30, 19 of 20 in control logic).
+- Routing of the top. Global routing leaves 34,422 overflowing edges, mostly
+  on M3, because the tile views block M1 to M7 over each tile and the notch is
+  blocked, so every net between the elbow and the far tiles must use the spine
+  channel, the trunk and the branches (run top-02-route). The next pass must
+  open M7 over the tiles or widen those channels, and place the elbow's logic
+  below its present 60% density. With no routed top there is no top GDS, so
+  the top's drc, lvs, parasitics, timing, power and IR checks fail, and the
+  flat timing of the whole chip has not run on final data.
+- The top's clock tree: the gated and ungated register branches are up to
+  194 ps apart, which gives -176.9 ps of hold and -140.5 ps of setup on
+  placement estimates (run top-01-clock-tree). Tiles 2, 3, 6 and 7 are
+  clocked 21 to 81 ps after their target.
+- Gate-level simulation of the top fails from random starts: the tile's window
+  spacing assertion in `dre_tile_chunk_buffer` fires at time 0, before any
+  reset.
+- The clamp check and the UPF check fail on the top's clock tree netlist:
+  placement repair buffered 17 tile outputs ahead of their clamps and resized
+  five clamps. The top flow must hold those nets and instances.
+- The tile misses setup by 27.4 ps on 56 endpoints at SS, with no repair after
+  detailed routing yet.
 - Buffering with the output stalled is 194 beats, set by the 64-entry decision
   queue, so the 512-word staging ring is never filled.
-- Tile mutant survivors 19, 30, 91 and 96 (reset paths of the table and
-  mark-store gates) are within the bar but have no test that kills them yet.
-- Static IR: the tile's own estimate before the clock tree is 2.25% at one
-  table clock gate (limit 0.8%); the top's is not run.
-- The UPF (`upf/kuching_dre.upf`) has not been read by a tool: OpenROAD's
-  reader rejects `upf_version` and `-include_scope`.
-- RTL freeze, coverage, the flat timing, scan shift, four-state and power-down
-  simulations, and the SLVT and channel checks on final netlists.
+- Tile mutant survivors (reset paths of the table and mark-store gates) and top
+  survivors (an SRAM address bit inverted alike on every access, the carry's
+  core reset term, the mark store's read pointer hold bit, mark-store resets,
+  the BIST fail bits) are within the bars but have no test that kills them.
 
 Deviations from the requirements are listed in `doc/specification.rst`,
 section "Deviations": the longest match is 256 byte positions, beats keep their
@@ -77,16 +110,26 @@ place.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks (the project's test command, run by `.ci/run`) |
-| `make tile-synth`, `tile-floorplan`, `tile-pdn`, `tile-gplace`, `tile-place` | Tile flow by stage, each restarting from the last checkpoint |
-| `make tile-views` | LEF and Liberty (SS, TT, FF) of the placed tile for the top |
-| `make top-synth`, `top-floorplan`, `top-pdn`, `top-place` | Top flow by stage |
+| `make tile-synth`, `tile-floorplan`, `tile-pdn`, `tile-gplace`, `tile-place`, `tile-cts`, `tile-route`, `tile-final` | Tile flow by stage, each restarting from the last checkpoint whose inputs are unchanged; `tile-final` fills, extracts, writes the netlist, DEF, SPEF and GDS |
+| `make tile-views` | LEF and Liberty (SS, TT, FF, each in a session of its own) of the routed tile for the top |
+| `make top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-cts`, `top-route`, `top-final` | Top flow by stage |
+| `make tile-signoff`, `top-signoff` | The whole `signoff` run of one level |
+| `make own-checks`, `own-checks-test` | The project's own checks on the final databases and netlists, and each on its bad input |
+| `make scan-sim`, `xcheck`, `power-sim`, `upf-check`, `flat-sta` | One own check; each has a `-test` target |
+| `make handoff` | GDS, netlist, SPEF, SDC, LEF, Liberty and UPF of both levels in `build/handoff` |
+| `make signoff` | Every level from its sources to GDS, both sign-off runs and the own checks (hours; outside CI) |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases` from the reference model |
 
-`make ci` takes about 18 minutes on this machine. It runs, at both levels, `signoff run --only lock,design,bench,mutants`,
-the tile's flow through global placement with its checks for unconstrained
-endpoints, unmatched constraints, illegal macros and unconnected supplies,
+`make ci` takes about 20 minutes on this machine. It runs, at both levels,
+`signoff run --only lock,design,bench,mutants,coverage`, the tile's flow
+through global placement with its checks for unconstrained endpoints,
+unmatched constraints, illegal macros and unconnected supplies,
 `signoff run --early` on the placed tile and on the synthesized top, the
 floorplan and scan check, and the reference model's own tests.
+
+Keep `build/` on a fast disk outside the checkout (a link to a folder under
+`/var/cache` serves). Each sign-off run empties its output folder, so give a
+partial run (`--only`) an `--out` of its own.
 
 ## Documents
 
