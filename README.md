@@ -30,8 +30,9 @@ RTL is frozen at commit b1032a9 (the RTL has not changed since). From here on
 an RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
-Figures come from commit c57f9ff plus the flow changes committed with this
-table, in the runs named; each run has a record in `runs/`.
+The tile's figures come from its database built with the scripts of commit
+2914c72 and its sign-off run (`runs/signoff-tile-01.rst`); the top's from the
+runs top-01-clock-tree and top-02-route. Each run has a record in `runs/`.
 
 | Target (specification) | Measured | Where it comes from |
 |---|---|---|
@@ -50,7 +51,7 @@ table, in the runs named; each run has a record in `runs/`.
 | Every tile output clamped | fails on the top's clock tree netlist: 17 bits reach a repair buffer ahead of their clamp | `scripts/check_clamps.py`, run top-02-route |
 | Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372, top 7 of 1,370; every one of the 47 chains shifts a random stream intact | scan shift simulation on the routed tile and the top's clock tree netlist |
 | Four-state simulation: no control output unknown after reset | pass at RTL and on the netlists (routed tile; top after its clock tree, with eight routed tiles) | `make xcheck` |
-| Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the same netlists: 6 rows (86 beats) match the model, no unknown on 3,010 nets past the clamps | `make power-sim` |
+| Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the same netlists: 6 rows (86 beats) match the model, no unknown on 3,026 nets past the clamps | `make power-sim` |
 | UPF for both domains, read by a tool | read by OpenROAD; fails on the top's clock tree database, where repair resized five clamps | `make upf-check` |
 | Flat timing of the whole design | not run on final data (no routed top); the script fails on all six of its bad inputs | `make flat-sta`, `flat-sta-test` |
 | Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | `signoff run --only coverage` at both levels |
