@@ -111,6 +111,10 @@ def main():
     setup = result(baseline, "func_SS", "setup_wns_ps")
     hold = result(baseline, "func_FF", "hold_wns_ps")
     unconstrained = result(baseline, "func_SS", "unconstrained_endpoints")
+    if setup is None or hold is None:
+        say("baseline: no setup or no hold path was timed, so the slack cases can't be judged")
+        print("FLAT STA TEST FAIL")
+        sys.exit(1)
     say(f"baseline: func setup WNS {setup} ps at SS, hold WNS {hold} ps at FF, {unconstrained:.0f} unconstrained endpoints")
 
     # a missing SPEF
@@ -177,7 +181,7 @@ def main():
         status, record = loose_run.result()
         count = result(record, "func_SS", "unconstrained_endpoints")
         expect("unconstrained", status == 1 and ("unconstrained", "func_SS") in kinds(record) and count is not None
-               and count > unconstrained, f"{unconstrained:.0f} -> {count} unconstrained endpoints")
+               and count > unconstrained, f"{unconstrained:.0f} -> {count:.0f} unconstrained endpoints")
         status, record = thin_run.result()
         expect("thin_spef", status == 1 and ("session", "func_FF") in kinds(record)
                and any("parasitics:" in text for text in texts(record)),
