@@ -7,6 +7,10 @@ TOP_THREADS ?= 6
 VIEWS ?= build/views
 TILE_DB ?= $(TILE_BUILD)/final.odb
 TOP_PACKAGE ?= rtl/dre_pkg.sv
+# modules that synthesis keeps whole until mapping, so that equal registers in their copies are not merged
+TOP_KEEP_MODULES ?= dre_spine
+# layers of the tile's LEF view drawn shape by shape, which the top may route over the tile
+TILE_OPEN_LAYERS ?= M6 M7
 FAKERAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 export TOP_SDC TOP_PACKAGE
@@ -29,14 +33,14 @@ tile-views:
 	@echo "== tile views from $(TILE_DB)"
 	@for view in lef ss tt ff; do \
 	  echo "-- $$view"; \
-	  TILE_DB=$(TILE_DB) VIEWS_DIR=$(VIEWS) TILE_VIEW=$$view THREADS=$(TOP_THREADS) \
+	  TILE_DB=$(TILE_DB) VIEWS_DIR=$(VIEWS) TILE_VIEW=$$view THREADS=$(TOP_THREADS) TILE_OPEN_LAYERS="$(TILE_OPEN_LAYERS)" \
 	    $(TIMED) $(TOP_OPENROAD) -log $(VIEWS)/logs/tile_view_$$view.log flow/top/tile_views.tcl || exit 1; \
 	done
 	@md5sum $(TILE_DB) > $(VIEWS)/source.md5
 
 # synthesis, tiles from a port-only stub and SRAMs from their Liberty
 $(K)/1_synth.md5: FORCE
-	$(call stamp,$(TOP_DESIGN) $(TILE_DESIGN) $(TOP_FILES) flow/common/synth.tcl flow/common/cell_report.py flow/top/tile_stub.tcl,$(ASAP7_VTS) $(SLVT_MAX_PCT))
+	$(call stamp,$(TOP_DESIGN) $(TILE_DESIGN) $(TOP_FILES) flow/common/synth.tcl flow/common/cell_report.py flow/top/tile_stub.tcl,$(ASAP7_VTS) $(SLVT_MAX_PCT) keep=$(TOP_KEEP_MODULES))
 
 $(K)/1_synth.v: $(K)/1_synth.md5
 	@echo "== top synthesis"
@@ -45,7 +49,7 @@ $(K)/1_synth.v: $(K)/1_synth.md5
 	DESIGN_TOP=$(call DESIGN_KEY,$(TOP_DESIGN),top) \
 	DESIGN_FILES="$(filter-out rtl/dre_tile%,$(TOP_FILES)) $(K)/dre_tile_stub.v" \
 	CLOCK_PERIOD_PS=$(call DESIGN_KEY,$(TOP_DESIGN),period_ps) \
-	SYNTH_EXTRA_LIBS=$(FAKERAM_LIB) \
+	SYNTH_EXTRA_LIBS=$(FAKERAM_LIB) SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" \
 	SYNTH_DIR=$(K) $(TIMED) yosys -q -l $(K)/logs/1_synth.log -c flow/common/synth.tcl
 	python3 flow/common/cell_report.py $@ $(K)/1_synth_cells.rpt --slvt-max-pct $(SLVT_MAX_PCT)
 
@@ -72,7 +76,7 @@ $(K)/sources.csv: $(K)/3_pdn.odb flow/top/bumps.tcl
 
 # placement, scan stitch, repair and timing at the slow corner
 $(K)/4_place.md5: FORCE $(K)/3_pdn.odb
-	$(call stamp,$(K)/3_pdn.odb $(TOP_SDC) $(TOP_PACKAGE) flow/common/setup.tcl flow/common/scan.tcl flow/top/place.tcl flow/top/stitch.tcl,$(ASAP7_VTS))
+	$(call stamp,$(K)/3_pdn.odb $(VIEWS)/dre_tile_latency_ss.txt $(TOP_SDC) $(TOP_PACKAGE) flow/common/setup.tcl flow/common/scan.tcl flow/top/place.tcl flow/top/stitch.tcl flow/top/clamps.tcl,$(ASAP7_VTS))
 
 $(K)/4_place.odb: $(K)/4_place.md5
 	@echo "== top placement"
@@ -86,7 +90,7 @@ $(K)/reports/%.png: $(K)/%.odb flow/top/picture.tcl
 
 # register trees, tile and SRAM clock taps, setup and hold repair
 $(K)/5_cts.md5: FORCE $(K)/4_place.odb
-	$(call stamp,$(K)/4_place.odb $(TILE_VIEW_FILES) $(VIEWS)/dre_tile_latency_ss.txt $(TOP_SDC) flow/common/setup.tcl flow/top/cts.tcl,$(ASAP7_VTS))
+	$(call stamp,$(K)/4_place.odb $(TILE_VIEW_FILES) $(VIEWS)/dre_tile_latency_ss.txt $(TOP_SDC) flow/common/setup.tcl flow/top/clamps.tcl flow/top/cts.tcl,$(ASAP7_VTS))
 
 $(K)/5_cts.odb: $(K)/5_cts.md5
 	@echo "== top clock trees"
@@ -94,7 +98,7 @@ $(K)/5_cts.odb: $(K)/5_cts.md5
 
 # global and detailed routing, fill
 $(K)/6_route.md5: FORCE $(K)/5_cts.odb
-	$(call stamp,$(K)/5_cts.odb $(TOP_SDC) flow/common/setup.tcl flow/top/route.tcl,$(ASAP7_VTS))
+	$(call stamp,$(K)/5_cts.odb $(TOP_SDC) flow/common/setup.tcl flow/top/clamps.tcl flow/top/route.tcl,$(ASAP7_VTS))
 
 $(K)/6_route.odb: $(K)/6_route.md5
 	@echo "== top routing"

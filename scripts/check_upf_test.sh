@@ -32,7 +32,7 @@ sed 's/ u_tile_7}/}/' "$upf" >"$scratch/tile_missing.upf"
 sed 's/ u_tile_7}/ u_tile_7 u_sram_0.u_ram}/' "$upf" >"$scratch/top_in_tiles.upf"
 sed 's/u_tile_3 /u_tile_9 /' "$upf" >"$scratch/no_such_tile.upf"
 sed 's/-strategy iso_tiles /-strategy iso_tile /' "$upf" >"$scratch/strategy.upf"
-sed 's/-lib_cells {[^}]*}/-lib_cells {AND2x4_ASAP7_75t_R}/' "$upf" >"$scratch/cells.upf"
+sed -z 's/-lib_cells {[^}]*}/-lib_cells {OR2x2_ASAP7_75t_R}/' "$upf" >"$scratch/cells.upf"
 for name in tile_missing top_in_tiles no_such_tile strategy cells; do
   if cmp -s "$upf" "$scratch/$name.upf"; then
     echo "check_upf_test: FAIL could not make $name from $upf"

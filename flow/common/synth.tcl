@@ -38,9 +38,22 @@ foreach lib [concat $libs $extra_libs] { lappend lib_args -liberty $lib }
 # read cells as black boxes, then the RTL
 puts "synth: reading $top"
 foreach lib [concat $libs $extra_libs] { read_liberty -overwrite -setattr liberty_cell -lib $lib }
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(DESIGN_FILES)
+# keep the named modules whole until mapping is done
+# Flat synthesis merges equal registers: the two arm register stages of the top, fed from the same buses, became one
+# set that drove all eight tiles across both arms. The reader then keeps the hierarchy, with one module for each
+# instance, named module$path. The named modules stay whole until after ABC, when their flops are kit cells that
+# opt_merge leaves alone, and everything is flattened before the netlist is written.
+set keep_modules [expr {[info exists ::env(SYNTH_KEEP_MODULES)] ? $::env(SYNTH_KEEP_MODULES) : {}}]
+set slang_args [expr {[llength $keep_modules] ? {--keep-hierarchy} : {}}]
+read_slang -D SYNTHESIS --ignore-assertions {*}$slang_args --top $top {*}$::env(DESIGN_FILES)
 hierarchy -check -top $top
 setattr -unset init
+foreach module $keep_modules {
+  # stops synthesis if the design holds no copy of that module
+  select -assert-any "$module\$*"
+  setattr -mod -set keep_hierarchy 1 "$module\$*"
+  puts "synth: copies of $module kept whole until mapping"
+}
 
 # generic synthesis, flattened, no ABC and no adder cells
 puts "synth: generic synthesis"
@@ -68,6 +81,13 @@ puts $constr "set_load 3.898"
 close $constr
 puts "synth: mapping logic at $period ps"
 abc -D $period -constr $out/abc.constr {*}$lib_args {*}$dont_use_args
+
+if {[llength $keep_modules]} {
+  setattr -mod -unset keep_hierarchy
+  flatten
+  opt_clean -purge
+  hierarchy -top $top
+}
 
 splitnets
 opt_clean -purge

@@ -2,6 +2,7 @@
 
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/top/clamps.tcl
 open_checkpoint $::env(BUILD_DIR)/4_place.odb
 set views $::env(VIEWS_DIR)
 set ram_lib $kit/lib/NLDM/fakeram_256x64.lib
@@ -94,6 +95,70 @@ foreach net $clock_nets {
   }
 }
 puts "clock: [llength $clock_nets] ungated clk tree nets, [llength $leaf_nets] of them drive registers"
+
+# delay the clock gates whose registers the tree clocks early
+# The tree builder left some gated trees far ahead of the rest: after the first top tree, the 500 registers behind
+# u_compose.u_map_gate were clocked about 250 ps before the ungated registers that they feed, which read as -177 ps of
+# hold at FF. Buffers go in one at a time in front of such a gate, each timed before the next, until the mean arrival
+# of its registers is within half a buffer's delay of the top's.
+proc gate_registers {gate} {
+  set pins {}
+  foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(SDFH|DFF|DLL)} [[$inst getMaster] getName]]} continue
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set delayed_gates 0
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
+    set pins [gate_registers $gate]
+    if {![llength $pins]} continue
+    set early [mean_arrival $pins]
+    lassign [$gate getLocation] x y
+    set count 0
+    set step 30.0
+    while {[set at [mean_arrival $pins]] + $step / 2 < $top_latency && $count < 24} {
+      set clock_pin [$gate findITerm CLK]
+      set upstream [$clock_pin getNet]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$tag] gate_clk_delay_${delayed_gates}_$count]
+      set delayed [odb::dbNet_create $block gate_clk_delayed_${delayed_gates}_$count]
+      $clock_pin disconnect
+      [$delay findITerm A] connect $upstream
+      [$delay findITerm Y] connect $delayed
+      $clock_pin connect $delayed
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set step [expr {max(10.0, [mean_arrival $pins] - $at)}]
+      incr count
+    }
+    if {$count} {
+      puts [format "clock: %s gets %d delay buffers, its %d registers from %.1f to %.1f ps" [$gate getName] $count \
+        [llength $pins] $early [mean_arrival $pins]]
+      incr delayed_gates
+    }
+  }
+}
+if {$delayed_gates} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set top_latency [mean_clock_arrival clk SS]
+  puts [format "clock: top registers' mean clk arrival %.1f ps at SS after delaying %d gates" $top_latency $delayed_gates]
+}
 
 # hang each SRAM on the nearest register leaf
 # An SRAM clocked with the registers around it needs no skew allowance on its address and data.
@@ -214,6 +279,7 @@ puts [format "timing after the tree: setup WNS %.1f ps, hold WNS %.1f ps" [sta::
 repair_design
 repair_timing -setup -skip_pin_swap -max_passes 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+restore_clamp_inputs
 detailed_placement
 optimize_mirroring
 check_placement -verbose

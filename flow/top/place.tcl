@@ -3,19 +3,50 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/top/stitch.tcl
+source $::env(FLOW_DIR)/top/clamps.tcl
 open_checkpoint $::env(BUILD_DIR)/3_pdn.odb
 read_liberty $kit/lib/NLDM/fakeram_256x64.lib
 read_liberty $::env(VIEWS_DIR)/dre_tile_ss.lib
 read_constraints $::env(TOP_SDC) func
+
+# plan the tile clocks before the tree
+# The clock tree will tap each tile's clk pin early by the tile's own tree latency, so that the tile's registers see the
+# clock with the top's. With ideal clocks the pins would instead see it with the top's registers, and every tile output
+# would read that latency late (about 200 ps) and every tile input as much early. The pins get the planned lead as an
+# ideal latency until the tree is built.
+set tile_latency [string trim [read [set channel [open $::env(VIEWS_DIR)/dre_tile_latency_ss.txt]]]]
+close $channel
+proc plan_tile_clocks {} {
+  set_clock_latency [expr {-$::tile_latency}] [get_pins u_tile_*/clk]
+}
+plan_tile_clocks
+puts [format "place: tile clk pins planned %.1f ps ahead of the top's registers" $tile_latency]
 set_parasitic_estimates
 set_routing_layers -signal M2-M7 -clock M2-M7
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
+# open the layers that cross the tiles in the gaps between tiles 0 to 3
+# The floorplan blocks the gaps below M9 so that the grid leaves them alone. The tile's view lets the top route over
+# the tile on M6 and M7, and nets along the horizontal arm cross the gaps on those layers.
+set opened 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ni {M6 V6 M7}} continue
+  if {[$box getDX] > [ord::microns_to_dbu 3.0]} continue
+  odb::dbObstruction_destroy $obstruction
+  incr opened
+}
+if {$opened != 9} { error "expected 9 gap obstructions on M6, V6 and M7, found $opened" }
+puts "place: gaps between tiles 0 to 3 opened on M6, V6 and M7"
+
 # place for timing in func
 # The flow's own mode would let scan_en, whose tile pins carry 8 pF unbuffered, rule the timing-driven weights.
 # The top's cells cover about a third of its rows, so a density well above that keeps them near their tiles and pins.
+place_clamps_at_pins
 global_placement -timing_driven -density 0.60
+restore_clamp_inputs
+release_clamps
 
 # stitch the chains by location
 set chains [package_param $::env(TOP_PACKAGE) TOP_SCAN_CHAINS]
@@ -25,12 +56,14 @@ stitch_top_chains $chains scan_in scan_out
 estimate_parasitics -placement
 buffer_ports
 repair_design
+restore_clamp_inputs
 global_connect
 
 # legalize, then repair setup
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -max_passes 10
+repair_timing -setup -skip_pin_swap -max_passes 10
+restore_clamp_inputs
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -43,7 +76,7 @@ check_macros
 # registers read as unconstrained there. Sign-off times them.
 estimate_parasitics -placement
 foreach mode {func tiles_off shift} {
-  if {$mode ne "func"} { read_constraints $::env(TOP_SDC) $mode }
+  if {$mode ne "func"} { read_constraints $::env(TOP_SDC) $mode; plan_tile_clocks }
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $reports/4_place_setup_$mode.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/4_place_hold_$mode.rpt

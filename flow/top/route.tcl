@@ -2,6 +2,7 @@
 
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/top/clamps.tcl
 open_checkpoint $::env(BUILD_DIR)/5_cts.odb
 set views $::env(VIEWS_DIR)
 set ram_lib $kit/lib/NLDM/fakeram_256x64.lib
@@ -16,11 +17,25 @@ file mkdir $reports
 # route signals on M2 to M7
 # M8 and M9 carry the grids and the bumps.
 set_routing_layers -signal M2-M7 -clock M2-M7
-# Nets cannot cross the tiles, whose views block M2 to M7, or the notch. The first global route still overflowed after 15
-# extra iterations of about a minute each, so M2 keeps the adjustment of the layers above it and the detailed router
-# takes what is left after three.
+# Nets cross the tiles on M6 and M7, which the tile's view draws shape by shape, and never the notch. With every tile
+# layer blocked, the first global route overflowed on 34,422 edges (run top-02-route), mostly nets that crossed tiles 4
+# to 7 upright. Three extra iterations, then the detailed router takes what is left.
 set_global_routing_layer_adjustment M2-M7 0.25
+file delete -force $reports/6_groute_congestion.rpt
 global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $reports/6_groute_congestion.rpt -verbose
+
+# stop before the detailed router where global routing left more than a few hundred overflowing gcells
+# Such a route would not converge in a session; the database is kept for the congestion map.
+set overflowing 0
+if {[file exists $reports/6_groute_congestion.rpt]} {
+  set overflowing [regexp -all {violation type:} [read [set channel [open $reports/6_groute_congestion.rpt]]]]
+  close $channel
+}
+puts "global route: $overflowing congested gcells"
+if {$overflowing > 500} {
+  write_db $::env(BUILD_DIR)/6_groute_congested.odb
+  error "global route left $overflowing congested gcells; see $reports/6_groute_congestion.rpt"
+}
 
 # repair what global routing shows
 estimate_parasitics -global_routing
@@ -37,6 +52,7 @@ repair_timing -setup -skip_pin_swap -max_passes 5
 read_constraints $::env(TOP_SDC) flow
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+restore_clamp_inputs
 detailed_placement
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_groute_incremental.rpt
@@ -48,9 +64,12 @@ puts [format "timing after repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f
 # The ASAP7 technology LEF states no antenna rules, so this is expected to find nothing.
 check_antennas -report_file $reports/6_antenna.rpt
 
+# keep the globally routed database, so that the detailed router can be run again from it
+write_db $::env(BUILD_DIR)/6_groute.odb
+
 # route in detail
-# Bound the passes, so that a congested first pass still ends with a database whose violations can be read.
-detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 5 -verbose 1
+# Bound the passes, so that a route that does not converge still ends with a database whose violations can be read.
+detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 24 -verbose 1
 puts "detailed route: [detailed_route_num_drvs] violations"
 
 check_supplies

@@ -45,10 +45,63 @@ proc check_pins {block outline} {
   puts "tile_views: every signal pin on the top edge, VDD_SW and VSS on M8"
 }
 
+# write the LEF view, with the layers that the top may route over the tile drawn shape by shape
+# Every other layer is one obstruction over the whole tile. On the open layers the tile has only its straps and a few
+# of its own wires, so the top can cross the tile there instead of crowding into the channels. Each open routing
+# layer also blocks the cut layer above it under its shapes, so that no via of the top lands next to a strap's via.
+proc lef_obstructions {text} {
+  set start [string first "\n  OBS\n" $text]
+  if {$start < 0} { error "LEF view has no OBS section" }
+  set rects {}
+  set layer {}
+  foreach line [split [string range $text $start end] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*RECT\s} $line]} {
+      dict lappend rects $layer [string trim $line]
+    }
+  }
+  return $rects
+}
+
+proc write_lef_open_above {lef open_layers} {
+  set detailed $lef.detailed
+  write_abstract_lef -bloat_occupied_layers $lef
+  write_abstract_lef -bloat_factor 0 $detailed
+  set channel [open $lef]; set covered [read $channel]; close $channel
+  set channel [open $detailed]; set shapes [lef_obstructions [read $channel]]; close $channel
+  file delete $detailed
+  set tech [ord::get_db_tech]
+  set obs "  OBS\n"
+  set written {}
+  dict for {layer rects} [lef_obstructions $covered] {
+    if {$layer in $open_layers} {
+      if {![dict exists $shapes $layer]} { error "the tile has no shapes on open layer $layer" }
+      set rects [dict get $shapes $layer]
+      set above [[$tech findLayer $layer] getUpperLayer]
+      dict set written $layer [llength $rects]
+      append obs "    LAYER $layer ;\n     [join $rects "\n     "]\n"
+      if {$above ne "NULL" && [$above getType] eq "CUT"} {
+        append obs "    LAYER [$above getName] ;\n     [join $rects "\n     "]\n"
+      }
+    } else {
+      append obs "    LAYER $layer ;\n     [join $rects "\n     "]\n"
+    }
+  }
+  foreach layer $open_layers {
+    if {![dict exists $written $layer]} { error "open layer $layer is not among the tile's obstructions" }
+  }
+  set start [string first "\n  OBS\n" $covered]
+  set end [string first "\n  END\nEND dre_tile" $covered]
+  if {$end < $start} { error "LEF view: cannot find the end of the OBS section" }
+  set text "[string range $covered 0 $start]$obs[string range $covered [expr {$end + 1}] end]"
+  set channel [open $lef w]; puts -nonewline $channel $text; close $channel
+  puts "tile_views: wrote $lef, open layers [join [lmap {l n} $written {format "%s (%d shapes)" $l $n}] {, }]"
+}
+
 if {$view eq "lef"} {
   check_pins $block $outline
-  write_abstract_lef -bloat_occupied_layers $views/dre_tile.lef
-  puts "tile_views: wrote $views/dre_tile.lef"
+  write_lef_open_above $views/dre_tile.lef $::env(TILE_OPEN_LAYERS)
   exit
 }
 

@@ -1,0 +1,128 @@
+# Tile output clamps at the tile pins
+#
+# Each tile output passes one AND2 clamp (dre_clamp) on VDD before it reaches the top's logic. A buffer ahead of a clamp
+# would be a VDD cell driven from a powered down tile, so the clamps stand at the tile pins, where the wire into them is
+# short, and every stage takes out any buffer that repair put ahead of one. The clamps are not held with dont_touch:
+# that stops repair from buffering clamp_enable (RSZ-3006) and from sizing a clamp (ODB-0372).
+
+proc clamp_instances {} {
+  set clamps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_spine_?.gen_tile*.u_clamp.gen_bit*.u_and} [$inst getName]]} { lappend clamps $inst }
+  }
+  if {![llength $clamps]} { error "clamps: no clamp instance found" }
+  return $clamps
+}
+
+# the tile output pin that drives a net, or NULL
+proc tile_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return $iterm }
+  }
+  return NULL
+}
+
+# the single output pin that drives a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# fix each clamp in the first channel row above its tile pin
+# This runs before global placement, which then places the rest of the logic around the clamps. Moving them after it
+# made the legalizer push the cells in those rows up to 130 um away, and cost 470 ps of setup. Each clamp takes the
+# free sites nearest its pin, clear of the taps and of the clamps before it.
+proc place_clamps_at_pins {} {
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu 1.08]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list $row [$box xMin] [$box xMax]]
+  }
+  # cells already placed in each row the clamps use, as x intervals
+  set used {}
+  foreach clamp [clamp_instances] {
+    set pin [tile_driver [[$clamp findITerm A] getNet]]
+    if {$pin eq "NULL"} { error "clamps: [$clamp getName] is not driven by a tile pin" }
+    dict set used [expr {[[$pin getBBox] yMax] + $halo}] {}
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+    set box [$inst getBBox]
+    dict for {y intervals} $used {
+      if {[$box yMin] <= $y && [$box yMax] > $y} { dict lappend used $y [list [$box xMin] [$box xMax]] }
+    }
+  }
+  set moved 0
+  foreach clamp [clamp_instances] {
+    set box [[tile_driver [[$clamp findITerm A] getNet]] getBBox]
+    set y [expr {[$box yMax] + $halo}]
+    if {![dict exists $rows $y]} { error "clamps: no row starts [expr {$halo / 1000.0}] um above the pin of [$clamp getName]" }
+    lassign [dict get $rows $y] row row_x0 row_x1
+    set site [[$row getSite] getWidth]
+    set width [[$clamp getMaster] getWidth]
+    set want [expr {$row_x0 + ((([$box xMin] + [$box xMax]) / 2 - $width / 2 - $row_x0) / $site) * $site}]
+    set x {}
+    for {set step 0} {$step < 400 && $x eq {}} {incr step} {
+      foreach candidate [list [expr {$want + $step * $site}] [expr {$want - $step * $site}]] {
+        if {$candidate < $row_x0 || $candidate + $width > $row_x1} continue
+        set free 1
+        foreach interval [dict get $used $y] {
+          lassign $interval a b
+          if {$candidate < $b && $candidate + $width > $a} { set free 0; break }
+        }
+        if {$free} { set x $candidate; break }
+      }
+    }
+    if {$x eq {}} { error "clamps: no free sites near the pin of [$clamp getName]" }
+    dict lappend used $y [list $x [expr {$x + $width}]]
+    $clamp setOrient [$row getOrient]
+    $clamp setLocation $x $y
+    $clamp setPlacementStatus FIRM
+    incr moved
+  }
+  puts "clamps: $moved clamps fixed in the rows above their tile pins"
+}
+
+# let the legalizer move the clamps again, a few sites at most, once global placement is done
+# Repair may size a clamp up, and the wider cell must find room beside its neighbours.
+proc release_clamps {} {
+  foreach clamp [clamp_instances] { $clamp setPlacementStatus PLACED }
+}
+
+# take out every buffer between a tile pin and its clamp
+proc restore_clamp_inputs {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach clamp [clamp_instances] {
+    set input [$clamp findITerm A]
+    set net [$input getNet]
+    set chain {}
+    while {[tile_driver $net] eq "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} { error "clamps: [$clamp getName] input has no driver" }
+      set buffer [$driver getInst]
+      if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+        error "clamps: [$clamp getName] is driven by [$buffer getName] ([[$buffer getMaster] getName]), not a tile pin"
+      }
+      lappend chain $buffer
+      set net [[$buffer findITerm A] getNet]
+    }
+    if {![llength $chain]} continue
+    $input disconnect
+    $input connect $net
+    foreach buffer $chain {
+      set out [[$buffer findITerm Y] getNet]
+      set loads [llength [lmap term [$out getITerms] { if {[$term isInputSignal]} { set term } else continue }]]
+      if {$loads || [llength [$out getBTerms]]} break
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      incr removed
+    }
+  }
+  puts "clamps: $removed buffers ahead of clamps taken out"
+  return $removed
+}
