@@ -240,6 +240,33 @@ the channels in front of the tile pins:
 * the trunk, a channel along the inner edge of the vertical arm that joins the
   branches to the elbow.
 
+Synthesis keeps each copy of ``dre_spine`` whole until the logic is mapped, and
+flattens the netlist after that. Flat synthesis had merged the two arms'
+register stages, which are fed from the same buses, into one set that drove
+all eight tiles from one place; each arm now has its own.
+
+Each tile output passes a clamp (``dre_clamp``, an AND2 on VDD) before it
+reaches the top's logic. The placement stage fixes the 938 clamps in the first
+row above their tile pins before global placement, on the free sites nearest
+each pin, and frees them again for the legalizer once the rest is placed.
+After each repair the flow takes out any buffer that repair put between a
+tile pin and its clamp, since such a buffer would be a VDD cell driven from a
+powered down tile.
+
+Routing over the tiles
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's LEF view is one obstruction over the whole tile on M1 to M5 and
+M8, and draws M6 and M7 shape by shape: the tile's straps on both, and its
+few own wires on M6. The cut layers V6 and V7 are blocked under those shapes.
+The top routes signals on M2 to M7, so it can cross a tile on M6
+(horizontal) and M7 (upright) between the tile's own shapes. The gaps between
+tiles 0 to 3 are blocked below M9 while the grid is built, and opened on M6,
+V6 and M7 before placement. With every tile layer blocked, the first global
+route of the top overflowed on 34,422 edges (run top-02-route), mostly nets
+that crossed tiles 4 to 7 upright; the layers to open are
+``TILE_OPEN_LAYERS`` in ``flow/kuching_dre.mk``.
+
 The floorplan follows the tile's outline, which the flow reads from the tile's
 LEF view. You only need to rebuild the views (``make tile-views``) and run the
 top's stages again when the tile changes size.
@@ -416,6 +443,17 @@ timed before the next, raise an early tile toward the target, and are taken
 out again where legalizing them made the tile late. The target is the top's
 mean register arrival less the tile's latency from ``dre_tile_latency_ss.txt``,
 which ``make tile-views`` writes beside the views.
+
+Before the tree is built, the placement stage gives the tile ``clk`` pins
+that lead as an ideal latency, so that the timing of tile inputs and outputs
+is read as the tree will make it.
+
+The tree builder can leave a gated tree far ahead of the rest: in the first
+top tree, the 500 registers behind ``u_compose.u_map_gate`` were clocked about
+250 ps before the ungated registers that they feed. The clock tree stage
+therefore delays each clock gate on the ungated ``clk`` tree whose registers'
+mean arrival is early, with buffers in front of the gate, each timed before
+the next, as for the tiles.
 
 Running the flow
 ~~~~~~~~~~~~~~~~
