@@ -275,10 +275,21 @@ estimate_parasitics -placement
 report_clock_skew > $reports/5_cts_skew.rpt
 puts [format "timing after the tree: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# repair setup, then hold with a small margin
+# keep the built tree, so that the repair below can be read or run again from it
+write_db $::env(BUILD_DIR)/5_cts_tree.odb
+
+# repair setup in func, then hold with the test controls free and a small margin
+# The flow mode times scan_en at the core period, into tile pins whose own trees take longer than that, so setup repair
+# there would spend its passes on paths that only shift mode uses, at 5 ns. Hold repair that runs out of buffers
+# (RSZ-0060) leaves the misses to the reports below and to the next stage, rather than losing the tree.
 repair_design
+read_constraints $::env(TOP_SDC) func
 repair_timing -setup -skip_pin_swap -max_passes 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+read_constraints $::env(TOP_SDC) flow
+unset_case_analysis [get_ports {scan_en test_mode}]
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
 restore_clamp_inputs
 detailed_placement
 optimize_mirroring
