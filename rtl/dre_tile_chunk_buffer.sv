@@ -138,25 +138,11 @@ module dre_tile_chunk_buffer import dre_pkg::*; (
     end
   end
 
-`ifndef SYNTHESIS
-  // Judge nothing before the first reset
-  // Until then every register holds what the simulator started it with, and the tile's rst_n pin comes from a top
-  // register that a random start may set high. The flag has an initial value, so no random start can set it. Synthesis
-  // sees neither the flag nor the assertions, and maps the module as before.
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-`endif
-
   // Check the window spacing
   always_ff @(posedge clk) begin
     if (rst_n && win_start) begin
-`ifndef SYNTHESIS
-      assert (!reset_seen || !active || slot == SLOT_BITS'(SLOTS - 1))
+      assert (!active || slot == SLOT_BITS'(SLOTS - 1))
         else $error("win_start came %0d cycles after the previous one, at least %0d are needed", slot + 1, SLOTS);
-`endif
     end
   end
 
