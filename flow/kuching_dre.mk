@@ -76,7 +76,7 @@ $(K)/sources.csv: $(K)/3_pdn.odb flow/top/bumps.tcl
 
 # placement, scan stitch, repair and timing at the slow corner
 $(K)/4_place.md5: FORCE $(K)/3_pdn.odb
-	$(call stamp,$(K)/3_pdn.odb $(VIEWS)/dre_tile_latency_ss.txt $(TOP_SDC) $(TOP_PACKAGE) flow/common/setup.tcl flow/common/scan.tcl flow/top/place.tcl flow/top/stitch.tcl flow/top/clamps.tcl,$(ASAP7_VTS))
+	$(call stamp,$(K)/3_pdn.odb $(VIEWS)/dre_tile_latency_ss.txt $(VIEWS)/dre_tile_open_shapes.csv $(TOP_SDC) $(TOP_PACKAGE) flow/common/setup.tcl flow/common/scan.tcl flow/top/place.tcl flow/top/stitch.tcl flow/top/clamps.tcl,$(ASAP7_VTS))
 
 $(K)/4_place.odb: $(K)/4_place.md5
 	@echo "== top placement"
@@ -145,6 +145,6 @@ HANDOFF ?= build/handoff
 handoff: $(TILE_BUILD)/final.gds $(K)/final.gds
 	@mkdir -p $(HANDOFF)/dre_tile $(HANDOFF)/kuching_dre
 	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef $(TILE_SDC) $(HANDOFF)/dre_tile/
-	cp $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_tile_tt.lib $(VIEWS)/dre_tile_ff.lib $(HANDOFF)/dre_tile/
+	cp $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_open_shapes.csv $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_tile_tt.lib $(VIEWS)/dre_tile_ff.lib $(HANDOFF)/dre_tile/
 	cp $(K)/final.gds $(K)/final.v $(K)/final.spef $(TOP_SDC) upf/kuching_dre.upf $(HANDOFF)/kuching_dre/
 	@echo "handoff: views of both levels in $(HANDOFF)"

@@ -126,3 +126,13 @@ proc restore_clamp_inputs {} {
   puts "clamps: $removed buffers ahead of clamps taken out"
   return $removed
 }
+
+# hold the nets from the tile pins into the clamps while hold repair runs
+# Hold repair then buffers behind the clamp, where its buffers can stay, instead of in front of it, where the next
+# restore_clamp_inputs would take them out again (334 in the second top tree). Setup repair runs without this hold:
+# sizing a clamp on a held net stops it (ODB-0372).
+proc hold_tile_outputs {held} {
+  set nets [get_nets -of_objects [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]]
+  if {![llength $nets]} { error "clamps: no tile output nets found" }
+  if {$held} { set_dont_touch $nets } else { unset_dont_touch $nets }
+}

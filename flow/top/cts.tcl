@@ -120,6 +120,64 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# registers clocked straight from the ungated tree, and those behind its clock gates
+proc clock_registers {clock_nets} {
+  set ungated {}
+  set gated {}
+  foreach net $clock_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDFH|DFF|DLL)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend ungated [get_pins [$inst getName]/CLK]
+      } elseif {[string match ICG* $master]} {
+        lappend gated {*}[gate_registers $inst]
+      }
+    }
+  }
+  return [list $ungated $gated]
+}
+
+# balance the gated registers against the ungated ones
+# The tree builder hangs the ungated registers on a tree of their own and the clock gates on another, and balances
+# the two coarsely: in the second top tree the gated registers' mean arrival was 786 ps at SS against 646 ps for the
+# ungated ones, behind 13 of its delay buffers (delaybuf_*) at the root of the gates' tree, and shift paths between the
+# two read -269 ps of hold. Those root delay buffers come out one at a time, each timed before the next, until the two
+# means are within 15 ps.
+set root_net [[$block findBTerm clk] getNet]
+set removed_delays 0
+while 1 {
+  lassign [clock_registers [tree_nets $root_net]] ungated gated
+  if {![llength $ungated] || ![llength $gated]} { error "clock: no ungated or no gated registers on clk" }
+  set gap [expr {[mean_arrival $gated] - [mean_arrival $ungated]}]
+  if {$gap < 15.0 || $removed_delays >= 24} break
+  set candidate NULL
+  foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match delaybuf_* [$inst getName]]} continue
+    lassign [clock_registers [tree_nets [[$inst findITerm Y] getNet]]] below_ungated below_gated
+    if {![llength $below_ungated]} { set candidate $inst; break }
+  }
+  if {$candidate eq "NULL"} break
+  set out [[$candidate findITerm Y] getNet]
+  foreach term [$out getITerms] {
+    if {[$term getInst] eq $candidate} continue
+    $term disconnect
+    $term connect $root_net
+  }
+  odb::dbInst_destroy $candidate
+  odb::dbNet_destroy $out
+  incr removed_delays
+  estimate_parasitics -placement
+}
+puts [format "clock: gated registers %.1f ps after the ungated ones, %d root delay buffers removed" $gap $removed_delays]
+if {$removed_delays} {
+  set clock_nets [tree_nets $root_net]
+  set top_latency [mean_clock_arrival clk SS]
+  puts [format "clock: top registers' mean clk arrival %.1f ps at SS after balancing" $top_latency]
+}
+
 set delayed_gates 0
 foreach net $clock_nets {
   foreach iterm [$net getITerms] {
@@ -287,9 +345,11 @@ read_constraints $::env(TOP_SDC) func
 repair_timing -setup -skip_pin_swap -max_passes 10
 read_constraints $::env(TOP_SDC) flow
 unset_case_analysis [get_ports {scan_en test_mode}]
+hold_tile_outputs 1
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
   puts "hold repair stopped: $message"
 }
+hold_tile_outputs 0
 restore_clamp_inputs
 detailed_placement
 optimize_mirroring

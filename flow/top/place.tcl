@@ -40,6 +40,31 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
 if {$opened != 9} { error "expected 9 gap obstructions on M6, V6 and M7, found $opened" }
 puts "place: gaps between tiles 0 to 3 opened on M6, V6 and M7"
 
+# block the tile's own shapes on the open layers, tile by tile
+# The tile's LEF leaves M6 and M7 open, because the global router merges a block's obstructions on a layer into one
+# box; the shapes come from dre_tile_open_shapes.csv, in the tile's coordinates, and become the top's obstructions.
+set channel [open $::env(VIEWS_DIR)/dre_tile_open_shapes.csv]
+set shapes [lrange [split [string trim [read $channel]] \n] 1 end]
+close $channel
+if {![llength $shapes]} { error "dre_tile_open_shapes.csv holds no shape" }
+set tech [ord::get_db_tech]
+set blocked 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "dre_tile"} continue
+  if {[$inst getOrient] ne "R0"} { error "[$inst getName] is not upright" }
+  lassign [$inst getLocation] ox oy
+  foreach line $shapes {
+    lassign [split $line ,] layer x0 y0 x1 y1
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} { error "dre_tile_open_shapes.csv names no layer $layer" }
+    odb::dbObstruction_create [ord::get_db_block] $tech_layer \
+      [expr {$ox + [ord::microns_to_dbu $x0]}] [expr {$oy + [ord::microns_to_dbu $y0]}] \
+      [expr {$ox + [ord::microns_to_dbu $x1]}] [expr {$oy + [ord::microns_to_dbu $y1]}]
+    incr blocked
+  }
+}
+puts "place: $blocked tile shapes on M6, V6, M7 and V7 blocked in the top"
+
 # place for timing in func
 # The flow's own mode would let scan_en, whose tile pins carry 8 pF unbuffered, rule the timing-driven weights.
 # The top's cells cover about a third of its rows, so a density well above that keeps them near their tiles and pins.

@@ -17,10 +17,14 @@ file mkdir $reports
 # route signals on M2 to M7
 # M8 and M9 carry the grids and the bumps.
 set_routing_layers -signal M2-M7 -clock M2-M7
-# Nets cross the tiles on M6 and M7, which the tile's view draws shape by shape, and never the notch. With every tile
+# Nets cross the tiles on M6 and M7, around the tile shapes that placement blocks, and never the notch. With every tile
 # layer blocked, the first global route overflowed on 34,422 edges (run top-02-route), mostly nets that crossed tiles 4
 # to 7 upright. Three extra iterations, then the detailed router takes what is left.
+# The horizontal layers get less derating: with the tiles open on M6 and M7, the second route left 1,298 congested
+# gcells, almost all horizontal, in the spine where it meets the elbow (run top-03-route).
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.10
 file delete -force $reports/6_groute_congestion.rpt
 global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $reports/6_groute_congestion.rpt -verbose
 
@@ -51,7 +55,11 @@ read_constraints $::env(TOP_SDC) func
 repair_timing -setup -skip_pin_swap -max_passes 5
 read_constraints $::env(TOP_SDC) flow
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+hold_tile_outputs 1
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
+hold_tile_outputs 0
 restore_clamp_inputs
 detailed_placement
 global_connect

@@ -45,10 +45,12 @@ proc check_pins {block outline} {
   puts "tile_views: every signal pin on the top edge, VDD_SW and VSS on M8"
 }
 
-# write the LEF view, with the layers that the top may route over the tile drawn shape by shape
-# Every other layer is one obstruction over the whole tile. On the open layers the tile has only its straps and a few
-# of its own wires, so the top can cross the tile there instead of crowding into the channels. Each open routing
-# layer also blocks the cut layer above it under its shapes, so that no via of the top lands next to a strap's via.
+# write the LEF view, and the tile's shapes on the layers that the top may route over it
+# Every layer but the open ones is one obstruction over the whole tile. The open layers have no obstruction in the LEF:
+# the global router merges all of a block's obstructions on a layer into one box (so M7 straps 5.4 um apart read as a
+# full cover, run top-03-route), so their shapes go into dre_tile_open_shapes.csv instead, in the tile's coordinates,
+# and the top turns them into obstructions of its own at each tile. Each open routing layer also blocks the cut layer
+# above it under its shapes, so that no via of the top lands next to a strap's via.
 proc lef_obstructions {text} {
   set start [string first "\n  OBS\n" $text]
   if {$start < 0} { error "LEF view has no OBS section" }
@@ -64,7 +66,7 @@ proc lef_obstructions {text} {
   return $rects
 }
 
-proc write_lef_open_above {lef open_layers} {
+proc write_lef_open_above {lef shapes_file open_layers} {
   set detailed $lef.detailed
   write_abstract_lef -bloat_occupied_layers $lef
   write_abstract_lef -bloat_factor 0 $detailed
@@ -73,21 +75,25 @@ proc write_lef_open_above {lef open_layers} {
   file delete $detailed
   set tech [ord::get_db_tech]
   set obs "  OBS\n"
+  set csv [open $shapes_file w]
+  puts $csv "layer,x0,y0,x1,y1"
   set written {}
   dict for {layer rects} [lef_obstructions $covered] {
-    if {$layer in $open_layers} {
-      if {![dict exists $shapes $layer]} { error "the tile has no shapes on open layer $layer" }
-      set rects [dict get $shapes $layer]
-      set above [[$tech findLayer $layer] getUpperLayer]
-      dict set written $layer [llength $rects]
+    if {$layer ni $open_layers} {
       append obs "    LAYER $layer ;\n     [join $rects "\n     "]\n"
-      if {$above ne "NULL" && [$above getType] eq "CUT"} {
-        append obs "    LAYER [$above getName] ;\n     [join $rects "\n     "]\n"
-      }
-    } else {
-      append obs "    LAYER $layer ;\n     [join $rects "\n     "]\n"
+      continue
     }
+    if {![dict exists $shapes $layer]} { error "the tile has no shapes on open layer $layer" }
+    set above [[$tech findLayer $layer] getUpperLayer]
+    set layers [list $layer]
+    if {$above ne "NULL" && [$above getType] eq "CUT"} { lappend layers [$above getName] }
+    foreach rect [dict get $shapes $layer] {
+      if {![regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $rect -> x0 y0 x1 y1]} { error "unreadable LEF shape: $rect" }
+      foreach name $layers { puts $csv "$name,$x0,$y0,$x1,$y1" }
+    }
+    dict set written $layer [llength [dict get $shapes $layer]]
   }
+  close $csv
   foreach layer $open_layers {
     if {![dict exists $written $layer]} { error "open layer $layer is not among the tile's obstructions" }
   }
@@ -96,12 +102,13 @@ proc write_lef_open_above {lef open_layers} {
   if {$end < $start} { error "LEF view: cannot find the end of the OBS section" }
   set text "[string range $covered 0 $start]$obs[string range $covered [expr {$end + 1}] end]"
   set channel [open $lef w]; puts -nonewline $channel $text; close $channel
-  puts "tile_views: wrote $lef, open layers [join [lmap {l n} $written {format "%s (%d shapes)" $l $n}] {, }]"
+  puts "tile_views: wrote $lef without obstructions on [join $open_layers {, }], and $shapes_file:\
+    [join [lmap {l n} $written {format "%s %d shapes" $l $n}] {, }]"
 }
 
 if {$view eq "lef"} {
   check_pins $block $outline
-  write_lef_open_above $views/dre_tile.lef $::env(TILE_OPEN_LAYERS)
+  write_lef_open_above $views/dre_tile.lef $views/dre_tile_open_shapes.csv $::env(TILE_OPEN_LAYERS)
   exit
 }
 
