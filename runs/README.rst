@@ -124,3 +124,11 @@ Overflow is from global routing.
      - 34,422
      - not run
      - 46,137 cells
+   * - top-03-route
+     - Detailed route (see the record for how far)
+     - -304.1 ps (func, after the tree); -2,569.0 ps (flow mode, at global route)
+     - -2,580.6 ps (func, after the tree)
+     - -106.2 ps (func, after the tree)
+     - 72 congested gcells
+     - not run
+     - see the record

@@ -45,21 +45,13 @@ if {$overflowing > 500} {
 estimate_parasitics -global_routing
 puts [format "timing at global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design
 
-# repair setup in func, hold with the test controls free
-# The flow mode times scan_en at the core period, into tile pins whose own trees take longer than that, so setup repair
-# there would spend its passes on paths that only shift mode uses, at 5 ns.
-read_constraints $::env(TOP_SDC) func
-repair_timing -setup -skip_pin_swap -max_passes 5
-read_constraints $::env(TOP_SDC) flow
-unset_case_analysis [get_ports {scan_en test_mode}]
-hold_tile_outputs 1
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
-  puts "hold repair stopped: $message"
-}
-hold_tile_outputs 0
+# no timing repair at global route
+# Setup repair in func on global-route parasitics ran 30 minutes in build 14 of run top-03-route without finishing its
+# first pass, with the router updating every changed net. The route goes on with the repair of the tree stage; the
+# remaining misses are left to sign-off's report and to an ECO on the routed database.
 restore_clamp_inputs
 detailed_placement
 global_connect

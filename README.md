@@ -22,17 +22,20 @@ the elbow.
 **Nothing is signed off.** Only a `signoff` run that ends in `SIGNOFF PASS` at
 every level is a sign-off, and no such run has been made. The tile is routed
 with no router violation and streamed to GDS, and has had a whole sign-off run.
-The top has its clock trees but is not routed: global routing overflows where
-nets must pass the tiles and the notch, and its sign-off run was made on the
-clock tree database, so every check that needs wires fails there.
+The top now routes over the tiles on M6 and M7: its global routing left 72
+congested gcells (run top-03-route, against 13,294 in run top-02-route). Its
+detailed routing, GDS and whole sign-off run are recorded in run top-03-route
+as far as they got.
 
-RTL is frozen at commit b1032a9 (the RTL has not changed since). From here on
-an RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+RTL is frozen at commit b1032a9. The one RTL change since (3588569, a flag
+that holds the tile's assertions until the first reset) was taken back in
+0d38bcd, so the RTL is again that of b1032a9. From here on an RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 The tile's figures come from its database built with the scripts of commit
 2914c72 and its sign-off run (`runs/signoff-tile-01.rst`); the top's from the
-runs top-01-clock-tree and top-02-route. Each run has a record in `runs/`.
+runs top-01-clock-tree, top-02-route and top-03-route. Each run has a record
+in `runs/`.
 
 | Target (specification) | Measured | Where it comes from |
 |---|---|---|
@@ -69,24 +72,25 @@ routed parasitics.
 
 Open, largest first:
 
-- Routing of the top. Global routing leaves 34,422 overflowing edges, mostly
-  on M3, because the tile views block M1 to M7 over each tile and the notch is
-  blocked, so every net between the elbow and the far tiles must use the spine
-  channel, the trunk and the branches (run top-02-route). The next pass must
-  open M7 over the tiles or widen those channels, and place the elbow's logic
-  below its present 60% density. With no routed top there is no top GDS, so
-  the top's drc, lvs, parasitics, timing, power and IR checks fail, and the
-  flat timing of the whole chip has not run on final data.
-- The top's clock tree: the gated and ungated register branches are up to
-  194 ps apart, which gives -176.9 ps of hold and -140.5 ps of setup on
-  placement estimates (run top-01-clock-tree). Tiles 2, 3, 6 and 7 are
-  clocked 21 to 81 ps after their target.
+- The top's timing. After its clock tree and repair, on placement estimates:
+  setup -304.1 ps in func and -81.0 ps in tiles_off, hold -106.2 ps (func) and
+  -10.8 ps (shift) (run top-03-route). The worst setup paths run from
+  `iso_n` through the `clamp_enable` tree (938 clamps over both arms) and a
+  far tile's clamp to a `scan_out` port. No timing repair runs after global
+  routing (it did not finish a pass in 30 minutes), and no ECO on the routed
+  top exists yet.
+- The top's routing, GDS and whole sign-off run: see run top-03-route for how
+  far they got. Until the top has a sign-off run, its drc, lvs, parasitics,
+  timing, power and IR items stay in `signoff/pending`, and the flat timing
+  of the whole chip has not run on final data.
 - Gate-level simulation of the top fails from random starts: the tile's window
   spacing assertion in `dre_tile_chunk_buffer` fires at time 0, before any
-  reset.
-- The clamp check and the UPF check fail on the top's clock tree netlist:
-  placement repair buffered 17 tile outputs ahead of their clamps and resized
-  five clamps. The top flow must hold those nets and instances.
+  reset. A flag with an initial value fixes it, but the sign-off design check
+  refuses it behind `ifndef SYNTHESIS`, and seen by synthesis it changes the
+  tile's netlist, so it waits for the next tile build (3588569, taken back
+  in 0d38bcd).
+- Tile 0's clock pin stays 76 ps ahead of its target after the twelve delay
+  buffers that the tree stage allows a tile.
 - The tile misses setup by 27.4 ps on 56 endpoints at SS, with no repair after
   detailed routing yet.
 - Buffering with the output stalled is 194 beats, set by the 64-entry decision
