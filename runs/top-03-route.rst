@@ -112,3 +112,13 @@ global-route parasitics had not finished its first pass after 30 minutes, and
 was stopped. Build 15 routes with no timing repair after global routing
 (``repair_design`` only), so the timing going into the detailed router is
 that of the tree stage above.
+
+Own checks on the tree database
+-------------------------------
+
+On ``5_cts.odb`` of build 15 (netlist written from it with ``write_verilog``):
+the clamp check passes (every net from a tile into the top passes a clamp),
+the UPF check passes (938 tile output loads are listed clamp cells enabled by
+``clamp_enable``), the channel check passes (six channels, none over 12 um),
+and SLVT is 3.0% of 55,892 cells (5,273 fill and tap cells not counted). Run
+top-02 had failed the clamp and UPF checks on its tree database.

@@ -39,23 +39,23 @@ in `runs/`.
 
 | Target (specification) | Measured | Where it comes from |
 |---|---|---|
-| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile, routed and extracted: setup -27.4 ps in func at SS, 56 of 13,728 endpoints, TNS -0.52 ns. Top: not routed; -140.5 ps (func) on placement estimates after the tree | tile sign-off run (`build/signoff/dre_tile`), runs tile-07-route and top-01-clock-tree |
-| Hold at FF, 8 ps uncertainty | Tile: met in func and shift (sign-off). Top: -176.9 ps on placement estimates, in the top's own registers | tile sign-off run, run top-01-clock-tree |
+| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile, routed and extracted: setup -27.4 ps in func at SS, 56 of 13,728 endpoints, TNS -0.52 ns. Top: not timed by sign-off; -304.1 ps (func) and -81.0 ps (tiles_off) on placement estimates after the tree | tile sign-off run (`build/signoff/dre_tile`), runs tile-07-route and top-03-route |
+| Hold at FF, 8 ps uncertainty | Tile: met in func and shift (sign-off). Top: -106.2 ps (func) and -10.8 ps (shift) on placement estimates after the tree | tile sign-off run, run top-03-route |
 | Modes func, tiles_off, shift | Tile func and shift timed by sign-off; the top's modes timed by the flow only | as above |
 | Eight bytes per cycle (`bytes_per_kcycle` 8000) | 8000 | testbench run `workload`, sign-off bench check at both levels |
 | One idle cycle after each 288-byte row | 7784 of 7784 offered (`gap_bytes_per_kcycle`) | testbench run `rate_gap` |
 | Carry update in one cycle, true start back within 11 cycles | 10 cycles (RTL structure, tile assertion on every window) | `doc/specification.rst`, "Cycle budget" |
 | Tile about 26,000 cells, `NSTATES` 12 to 20 | 28,406 synthesized at `NSTATES` 20, 30,179 routed (without fill and taps) | tile synthesis and run tile-07-route |
-| Top about 17,000 cells of its own, ceiling 34,000 | 32,946 synthesized (over the estimate, under the ceiling), 46,137 after the clock tree and repair | top synthesis, run top-01-clock-tree |
-| SLVT at most 28% of cells | tile 3.8% routed, top 3.1% after the tree (fill and taps left out) | `flow/common/cell_report.py` on `build/dre_tile/final.v` and the top's clock tree netlist |
+| Top about 17,000 cells of its own, ceiling 34,000 | 33,766 synthesized with the two arm stages kept apart (over the estimate, under the ceiling), 55,892 after the clock tree and repair (fill and taps left out) | top synthesis, run top-03-route |
+| SLVT at most 28% of cells | tile 3.8% routed, top 3.0% after the tree (fill and taps left out) | `flow/common/cell_report.py` on `build/dre_tile/final.v` and the top's clock tree netlist (run top-03-route) |
 | Tile utilization 58% | 56.6% routed (cells and taps) | `make own-checks`, floorplan check with the final band of 56 to 60% |
-| Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's clock tree database |
+| Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's clock tree database (run top-03-route) |
 | Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile 0.12% (0.87 mV) at 8.69 mW (TT, run `random`); top not measured | tile sign-off run; the top's needs routing |
-| Every tile output clamped | fails on the top's clock tree netlist: 17 bits reach a repair buffer ahead of their clamp | `scripts/check_clamps.py`, run top-02-route |
+| Every tile output clamped | pass on the top's clock tree database: every net from a tile into the top passes a clamp | `scripts/check_clamps.py`, run top-03-route |
 | Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372, top 7 of 1,370; every one of the 47 chains shifts a random stream intact | scan shift simulation on the routed tile and the top's clock tree netlist |
 | Four-state simulation: no control output unknown after reset | pass at RTL and on the netlists (routed tile; top after its clock tree, with eight routed tiles) | `make xcheck` |
 | Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the same netlists: 6 rows (86 beats) match the model, no unknown on 3,026 nets past the clamps | `make power-sim` |
-| UPF for both domains, read by a tool | read by OpenROAD; fails on the top's clock tree database, where repair resized five clamps | `make upf-check` |
+| UPF for both domains, read by a tool | read by OpenROAD; passes on the top's clock tree database (938 tile output loads are listed clamp cells) | `make upf-check`, run top-03-route |
 | Flat timing of the whole design | not run on final data (no routed top); the script fails on all six of its bad inputs | `make flat-sta`, `flat-sta-test` |
 | Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | `signoff run --only coverage` at both levels |
 | Mutants 26 of 30, 14 of 20 in control logic | tile 28 and 19, top 26 and 17 | `signoff run --only mutants` at both levels |
