@@ -257,15 +257,23 @@ Routing over the tiles
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The tile's LEF view is one obstruction over the whole tile on M1 to M5 and
-M8, and draws M6 and M7 shape by shape: the tile's straps on both, and its
-few own wires on M6. The cut layers V6 and V7 are blocked under those shapes.
-The top routes signals on M2 to M7, so it can cross a tile on M6
-(horizontal) and M7 (upright) between the tile's own shapes. The gaps between
-tiles 0 to 3 are blocked below M9 while the grid is built, and opened on M6,
-V6 and M7 before placement. With every tile layer blocked, the first global
-route of the top overflowed on 34,422 edges (run top-02-route), mostly nets
-that crossed tiles 4 to 7 upright; the layers to open are
-``TILE_OPEN_LAYERS`` in ``flow/kuching_dre.mk``.
+M8, and has no obstruction on M6 and M7. The global router merges all of a
+block's obstructions on a layer into one box, so the tile's own shapes on
+those layers (its straps on both, and its few own wires on M6) would read as
+a cover; ``make tile-views`` therefore writes them, in the tile's coordinates,
+to ``dre_tile_open_shapes.csv`` beside the LEF, and the top's placement stage
+makes each of them an obstruction of the top at every tile, on V6 and V7
+under them as well (39,888 in all). The top routes signals on M2 to M7, so it
+can cross a tile on M6 (horizontal) and M7 (upright) between the tile's own
+shapes. A tool that reads the LEF alone must also read that file. The gaps
+between tiles 0 to 3 are blocked below M9 while the grid is built, and opened
+on M6, V6 and M7 before placement.
+
+With every tile layer blocked, the first global route of the top overflowed
+on 34,422 edges (run top-02-route), mostly nets that crossed tiles 4 to 7
+upright; with the tile's shapes as the top's obstructions and M4 and M6
+derated 0.15 and 0.10, it leaves 72 congested gcells (run top-03-route). The
+layers to open are ``TILE_OPEN_LAYERS`` in ``flow/kuching_dre.mk``.
 
 The floorplan follows the tile's outline, which the flow reads from the tile's
 LEF view. You only need to rebuild the views (``make tile-views``) and run the
