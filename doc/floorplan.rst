@@ -456,12 +456,15 @@ Before the tree is built, the placement stage gives the tile ``clk`` pins
 that lead as an ideal latency, so that the timing of tile inputs and outputs
 is read as the tree will make it.
 
-The tree builder can leave a gated tree far ahead of the rest: in the first
-top tree, the 500 registers behind ``u_compose.u_map_gate`` were clocked about
-250 ps before the ungated registers that they feed. The clock tree stage
-therefore delays each clock gate on the ungated ``clk`` tree whose registers'
-mean arrival is early, with buffers in front of the gate, each timed before
-the next, as for the tiles.
+The tree builder balances the clock gates' tree against the ungated
+registers' tree coarsely. In one top tree it put 13 delay buffers at the root
+of the gates' tree, so that the gated registers' mean arrival was 786 ps at SS
+against 646 ps for the ungated ones (run top-03-route). The clock tree stage
+takes such root delay buffers out one at a time, each timed before the next,
+until the two means agree within 15 ps. In another tree, the 500 registers
+behind ``u_compose.u_map_gate`` were clocked about 250 ps early (run
+top-01-clock-tree); the stage then delays each clock gate whose registers'
+mean arrival is early, with buffers in front of the gate, as for the tiles.
 
 Running the flow
 ~~~~~~~~~~~~~~~~
