@@ -63,7 +63,7 @@ in `runs/`.
 Closed: the specification and interface, the reference model and its cases,
 the full-size RTL at `NSTATES` 20, both testbenches, constraints for every
 mode, the tile's flow to GDS (clock tree, repair at SS and FF together,
-routing, fill, stream-out, views for the top), the top's flow through its
+routing, fill, stream-out, views for the top), the top's flow through global routing, with its
 clock trees, and the project's own checks (flat timing, scan shift, four-state
 reset and power-down simulations, UPF read-back, clamps, SLVT share,
 utilization and channels), each seen to fail on a bad input. The flat timing
