@@ -23,7 +23,7 @@ TILE_VIEW_FILES = $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_ti
 K := $(TOP_BUILD)
 TOP_ENV = BUILD_DIR=$(K) VIEWS_DIR=$(VIEWS) THREADS=$(TOP_THREADS)
 
-.PHONY: handoff top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-signoff top-early tile-views signoff
+.PHONY: handoff top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-signoff top-early tile-views signoff
 
 # tile views from the tile's placed or routed database
 # Only this target writes them, so a tile run in progress never starts a view run from the top's targets.
@@ -96,13 +96,22 @@ $(K)/5_cts.odb: $(K)/5_cts.md5
 	@echo "== top clock trees"
 	$(TOP_ENV) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/5_cts.log flow/top/cts.tcl
 
-# global and detailed routing, fill
-$(K)/6_route.md5: FORCE $(K)/5_cts.odb
+# global routing and the repair after it
+$(K)/6_groute.md5: FORCE $(K)/5_cts.odb
 	$(call stamp,$(K)/5_cts.odb $(TOP_SDC) flow/common/setup.tcl flow/top/clamps.tcl flow/top/route.tcl,$(ASAP7_VTS))
 
+$(K)/6_groute.odb: $(K)/6_groute.md5
+	@echo "== top global routing"
+	$(TOP_ENV) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_groute.log flow/top/route.tcl
+
+# detailed routing, at most DROUTE_END_ITER passes
+DROUTE_END_ITER ?= 24
+$(K)/6_route.md5: FORCE $(K)/6_groute.odb
+	$(call stamp,$(K)/6_groute.odb flow/common/setup.tcl flow/top/droute.tcl,$(ASAP7_VTS) iter=$(DROUTE_END_ITER))
+
 $(K)/6_route.odb: $(K)/6_route.md5
-	@echo "== top routing"
-	$(TOP_ENV) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_route.log flow/top/route.tcl
+	@echo "== top detailed routing"
+	$(TOP_ENV) DROUTE_END_ITER=$(DROUTE_END_ITER) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_route.log flow/top/droute.tcl
 
 # extracted timing, netlist and DEF
 $(K)/final.md5: FORCE $(K)/6_route.odb
@@ -129,6 +138,7 @@ top-pdn: $(K)/sources.csv $(K)/reports/3_pdn.png
 	python3 flow/top/bumps.py check $(K)/sources.csv signoff/kuching_dre.toml
 top-place: $(K)/4_place.odb $(K)/reports/4_place.png
 top-cts: $(K)/5_cts.odb
+top-groute: $(K)/6_groute.odb
 top-route: $(K)/6_route.odb
 top-final: $(K)/final.gds $(K)/reports/final.png
 

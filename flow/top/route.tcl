@@ -1,4 +1,6 @@
-# Top routing
+# Top global routing
+#
+# The detailed router runs in a stage of its own (droute.tcl), which starts from 6_groute.odb.
 
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
@@ -64,14 +66,6 @@ puts [format "timing after repair: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f
 # The ASAP7 technology LEF states no antenna rules, so this is expected to find nothing.
 check_antennas -report_file $reports/6_antenna.rpt
 
-# keep the globally routed database, so that the detailed router can be run again from it
-write_db $::env(BUILD_DIR)/6_groute.odb
-
-# route in detail
-# Bound the passes, so that a route that does not converge still ends with a database whose violations can be read.
-detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 24 -verbose 1
-puts "detailed route: [detailed_route_num_drvs] violations"
-
 check_supplies
 check_macros
-write_db $::env(BUILD_DIR)/6_route.odb
+write_db $::env(BUILD_DIR)/6_groute.odb
