@@ -122,3 +122,39 @@ the UPF check passes (938 tile output loads are listed clamp cells enabled by
 ``clamp_enable``), the channel check passes (six channels, none over 12 um),
 and SLVT is 3.0% of 55,892 cells (5,273 fill and tap cells not counted). Run
 top-02 had failed the clamp and UPF checks on its tree database.
+
+Detailed routing
+----------------
+
+Build 15 started the detailed router at 12:59 (10 threads, at most 24
+passes). Its first pass took 54.6 minutes, peaked at 27.2 GB and ended with
+31,436 violations on 672,445 um of wire:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    487      0    273      0     51      0     33      0
+   EOL                  0   1506      0    488      0    395      0     34      0     15      0      1
+   Metal Spacing       17   1559      0   1887      0    647      0     56      0     29      0      4
+   Recheck              7   2935      0   2300      0    739      0    197      0     68      0      6
+   Short                0   3352    145   1099     42    977     22    133     21    210     12     10
+   eolKeepOut           0   7572      0   1666      0   2032      0    294      0    105      0      9
+
+Most are on M2 to M4, the layers of the top's own dense logic; M6 and M7, the
+layers over the tiles, have under 3% of them. The session closed during the
+router's later passes, so no routed database, GDS, extraction or sign-off run
+of the top came from this run. The globally routed database
+(``6_groute.odb``, with the route stage's repair) was kept; the routing is
+now split into a global and a detailed stage, so the next run can start the
+detailed router from it.
+
+Next
+----
+
+- Run the detailed stage to its end, and read its violations by place; if
+  they gather in the elbow, lower the elbow's placement density there.
+- Then the final stage, the merged GDS and the top's whole sign-off run, and
+  the flat timing and own checks on final data.
+- Timing: the ``clamp_enable`` paths from ``iso_n`` need either a proof from
+  the power sequencer's order (then an exception with that proof) or a
+  register for each arm; tile 0's clock pin is 76 ps early.
