@@ -23,7 +23,7 @@ TILE_VIEW_FILES = $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_ti
 K := $(TOP_BUILD)
 TOP_ENV = BUILD_DIR=$(K) VIEWS_DIR=$(VIEWS) THREADS=$(TOP_THREADS)
 
-.PHONY: handoff top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-final top-signoff top-early tile-views signoff
+.PHONY: handoff top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-final top-signoff top-early tile-views signoff
 
 # tile views from the tile's placed or routed database
 # Only this target writes them, so a tile run in progress never starts a view run from the top's targets.
@@ -118,17 +118,27 @@ $(K)/6_route.spef: $(K)/6_route.odb flow/common/extract.tcl flow/common/spef.tcl
 	@echo "== top extraction"
 	SPEF_ODB=$< SPEF_OUT=$@ $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_spef.log flow/common/spef.tcl
 
+# the top's M6 and M7 straps cut back from the tiles, on a database routed before the grid stage kept them off
+$(K)/6_grid.md5: FORCE $(K)/6_route.odb
+	$(call stamp,$(K)/6_route.odb flow/common/setup.tcl flow/top/grid_eco.tcl,$(ASAP7_VTS))
+
+$(K)/6_grid.odb: $(K)/6_grid.md5
+	@echo "== top grid ECO"
+	$(TOP_ENV) GRID_ECO_FROM=6_route $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_grid.log flow/top/grid_eco.tcl
+
 # hold and slew repair on the routed database's extraction, and routing of the changed nets
-$(K)/6_eco.md5: FORCE $(K)/6_route.odb $(K)/6_route.spef
-	$(call stamp,$(K)/6_route.odb $(K)/6_route.spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl,$(ASAP7_VTS))
+# The grid ECO changes no signal wire, so the routed database's extraction serves it.
+$(K)/6_eco.md5: FORCE $(K)/6_grid.odb $(K)/6_route.spef
+	$(call stamp,$(K)/6_grid.odb $(K)/6_route.spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl,$(ASAP7_VTS))
 
 $(K)/6_eco.odb: $(K)/6_eco.md5
 	@echo "== top ECO"
 	$(TOP_ENV) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_eco.log flow/top/eco.tcl
 
 # extracted timing, netlist and DEF, from the routed database or the ECO's
-# The ECO stage has not yet run on a routed top, so the final stage reads the routed database unless TOP_FINAL_FROM = 6_eco.
-TOP_FINAL_FROM ?= 6_route
+# The timing ECO stage has not yet run on a routed top, so the final stage reads the grid ECO's database unless
+# TOP_FINAL_FROM = 6_eco.
+TOP_FINAL_FROM ?= 6_grid
 $(K)/final.md5: FORCE $(K)/$(TOP_FINAL_FROM).odb
 	$(call stamp,$(K)/$(TOP_FINAL_FROM).odb $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/final.tcl,$(ASAP7_VTS) from=$(TOP_FINAL_FROM))
 
@@ -155,6 +165,7 @@ top-place: $(K)/4_place.odb $(K)/reports/4_place.png
 top-cts: $(K)/5_cts.odb
 top-groute: $(K)/6_groute.odb
 top-route: $(K)/6_route.odb
+top-grid: $(K)/6_grid.odb
 top-eco: $(K)/6_eco.odb
 top-final: $(K)/final.gds $(K)/reports/final.png
 

@@ -3,7 +3,7 @@
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/top/clamps.tcl
-open_checkpoint $::env(BUILD_DIR)/6_route.odb
+open_checkpoint $::env(BUILD_DIR)/6_grid.odb
 set views $::env(VIEWS_DIR)
 set ram_lib $kit/lib/NLDM/fakeram_256x64.lib
 read_macro_liberty [dict create SS $ram_lib FF $ram_lib]

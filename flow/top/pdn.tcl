@@ -53,7 +53,24 @@ define_pdn_grid -name tiles -macro -cells dre_tile -voltage_domains CORE -halo {
 add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# keep the top's M6 and M7 straps off the tiles while the grid is drawn
+# The tile's LEF leaves M6 and M7 open, so that the top may route signals between the tile's own straps, whose shapes
+# become obstructions only at placement. Drawn without these, the top's M6 and M7 straps crossed the tiles over the
+# tile's VDD_SW and VSS straps: shorts and M6, V6 and M7 deck errors (run top-06-route, signoff-top-02).
+set tech [ord::get_db_tech]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dre_tile"} continue
+  set box [$inst getBBox]
+  foreach layer {V5 M6 V6 M7 V7} {
+    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $keepouts] != 40} { error "expected 40 tile keep-outs on V5 to V7, made [llength $keepouts]" }
 pdngen
+foreach obstruction $keepouts { odb::dbObstruction_destroy $obstruction }
 
 # check that the grid stays out of the notch
 # pdngen honours the notch's obstructions. A grid change that breaks this would short the DRAM controller's wiring.
