@@ -414,6 +414,21 @@ and V8 cuts are spaced out with ``-cut_pitch`` to meet the DRC deck. The grid
 step checks that no grid shape enters the notch and that each of the three
 nets is connected.
 
+The tile's LEF leaves M6 and M7 open (see Routing over the tiles), and the
+tile's own shapes become obstructions only at placement. While ``pdngen``
+draws, the grid step therefore puts keep-outs on V5, M6, V6, M7 and V7 over
+each tile and removes them afterwards, so that the top's M6 and M7 straps
+stop at the tiles. Up to run top-06-route the grid was drawn without them:
+the top's straps crossed every tile over the tile's VDD_SW and VSS straps, a
+short from VDD to the tile's nets and the cause of the M6, V6 and M7 errors
+of sign-off run signoff-top-02. A database routed before that change goes
+through the grid ECO stage (``flow/top/grid_eco.tcl``, ``make top-grid``,
+``6_grid.odb``), which cuts the straps back at the tile outlines and removes
+their vias there; on run top-06-route it cut 349 straps into 355 pieces and
+removed 2,733 via arrays, and ``check_power_grid`` still found every shape of
+VDD, VDD_SW and VSS connected. On a grid drawn with the keep-outs it finds
+nothing to cut (a grid drawn from run top-06-route's floorplan database).
+
 Bumps
 ~~~~~
 
@@ -500,6 +515,9 @@ Running the flow
 
 The OpenROAD stages use 6 threads (``TOP_THREADS``). ``tile-views`` takes the
 tile's final database (``build/dre_tile/final.odb``) by default. The later
-stages are ``top-cts`` (``5_cts.odb``), ``top-route`` (``6_route.odb``) and
-``top-final`` (``final.odb``, ``final.v``, ``final.spef`` and ``final.gds``
-with the tile's GDS merged in).
+stages are ``top-cts`` (``5_cts.odb``), ``top-groute`` (``6_groute.odb``),
+``top-route`` (``6_route.odb``), ``top-grid`` (``6_grid.odb``, the grid ECO
+above), ``top-eco`` (``6_eco.odb``, hold and slew repair on the routed
+database) and ``top-final`` (``final.odb``, ``final.v``, ``final.spef`` and
+``final.gds`` with the tile's GDS merged in), which reads ``6_grid.odb``
+unless ``TOP_FINAL_FROM=6_eco``.

@@ -172,3 +172,11 @@ Overflow is from global routing.
      - 125 congested gcells
      - 0 router violations
      - 48,542 cells without fill and taps
+   * - top-07-grid
+     - Grid ECO on run top-06-route's routed database, GDS (sign-off in signoff-top-03); timing ECO stopped
+     - -125.4 ps (sign-off, func, SS)
+     - -20.3 ns (sign-off, func, SS)
+     - -189.9 ps (sign-off, func, FF)
+     - as top-06-route
+     - DRC items pass on 621 sampled windows; LVS passes
+     - 48,542 cells without fill and taps
