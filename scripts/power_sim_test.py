@@ -93,14 +93,17 @@ def main():
                                    r"ERROR control output unknown"))
 
     else:
-        # A tile output reaches the top through a buffer instead of its clamp
+        # A tile output passes its clamp: the clamp's enable pin takes the tile output itself, so the AND gate passes
+        # the output whatever the enable, an unknown included. The clamp keeps its pins, so that the probes (which read
+        # every clamp's enable on B) are still written: a buffer in its place stopped the probe step, and an OR gate
+        # broke the functional run before power-down (this round's own-checks-test).
         folder = os.path.join(out, "missing_clamp")
         os.makedirs(folder, exist_ok=True)
         netlist = os.path.join(folder, "top.v")
         mutate(args.top, netlist,
-               r"AND2x2_ASAP7_75t_\w+(\s+\\u_spine_h\.gen_tile\[0\]\.u_clamp\.gen_bit\[118\]\.u_and\s+\(\s*\.A\([^)]*\)),\s*\.B\([^)]*\)",
-               r"BUFx2_ASAP7_75t_R\1",
-               "map_valid clamp of tile 0 replaced by a buffer")
+               r"(AND2x2_ASAP7_75t_\w+\s+\\u_spine_h\.gen_tile\[0\]\.u_clamp\.gen_bit\[118\]\.u_and\s+\(\s*\.A\(([^)]*)\)),\s*\.B\([^)]*\)",
+               r"\1, .B(\2)",
+               "map_valid clamp of tile 0 enabled by the tile output itself")
         results.append(expect_fail("missing_clamp", folder,
                                    ["--bench", "power", "--top", netlist, "--tile", "rtl"],
                                    r"ERROR unknown \(VDD_SW off\): u_spine_h\.gen_tile\[0\]\.u_clamp\.gen_bit\[118\]"))
