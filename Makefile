@@ -22,7 +22,7 @@ TIMED = /usr/bin/time -f "stage time: %e s wall, %M kB peak memory"
 DESIGN_KEY = $(shell python3 flow/common/design.py $(1) $(2))
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE own-checks own-checks-test signoff tile-synth tile-floorplan tile-pdn tile-gplace tile-place tile-cts tile-route tile-eco tile-final tile-signoff tile-check tile-ir tile-early test-check-floorplan ci ci-tile ci-tile-early ci-floorplan
+.PHONY: FORCE own-checks own-checks-test signoff tile-synth tile-floorplan tile-pdn tile-gplace tile-place tile-cts tile-route tile-eco tile-resize tile-final tile-signoff tile-check tile-ir tile-early test-check-floorplan ci ci-tile ci-tile-early ci-floorplan
 
 # write a stamp of input contents, touched only when they change
 # $(1) files, $(2) settings
@@ -110,9 +110,36 @@ $(T)/7_eco.odb: $(T)/7_eco.md5
 	@echo "== tile ECO"
 	$(TILE_ENV) $(TIMED) $(OPENROAD) -log $(T)/logs/7_eco.log flow/tile/eco.tcl
 
+# drivers of slow transitions upsized, and their nets routed again
+$(T)/7_resize.md5: $(T)/7_eco.odb $(T)/7_route.spef FORCE
+	$(call stamp,$(T)/7_eco.odb $(T)/7_route.spef $(TILE_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/tile/resize.tcl,$(TILE_SETTINGS))
+
+$(T)/7_resize.odb: $(T)/7_resize.md5
+	@echo "== tile resize"
+	@rm -f $(T)/7_resize_access.txt
+	@for attempt in 1 2 3 4 5; do \
+	  $(TILE_ENV) $(TIMED) $(OPENROAD) -log $(T)/logs/7_resize_$$attempt.log flow/tile/resize.tcl; status=$$?; \
+	  test $$status -eq 3 || exit $$status; \
+	  echo "tile resize: attempt $$attempt stopped on a pin without access, named in 7_resize_access.txt"; \
+	done; echo "tile resize: five attempts stopped on pins without access"; exit 1
+
+# extraction of the resized tile, and Vt swaps again on it
+# Routing the resized cells' nets and the SE nets again moved other wires too (the router's later passes rip up and
+# route whole regions): the tile's flow timing went from +13.1 to -6.4 ps setup and to -7.9 ps hold after the resize.
+$(T)/7_resize.spef: $(T)/7_resize.odb flow/common/extract.tcl flow/common/spef.tcl
+	@echo "== tile extraction after the resize"
+	SPEF_ODB=$< SPEF_OUT=$@ $(TIMED) $(OPENROAD) -log $(T)/logs/7_resize_spef.log flow/common/spef.tcl
+
+$(T)/7_eco2.md5: $(T)/7_resize.odb $(T)/7_resize.spef FORCE
+	$(call stamp,$(T)/7_resize.odb $(T)/7_resize.spef $(TILE_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/tile/eco.tcl,$(TILE_SETTINGS))
+
+$(T)/7_eco2.odb: $(T)/7_eco2.md5
+	@echo "== tile ECO after the resize"
+	$(TILE_ENV) ECO_FROM=7_resize ECO_OUT=7_eco2 $(TIMED) $(OPENROAD) -log $(T)/logs/7_eco2.log flow/tile/eco.tcl
+
 # extracted timing, netlist, DEF and picture
-$(T)/final.md5: $(T)/7_eco.odb FORCE
-	$(call stamp,$(T)/7_eco.odb $(TILE_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/tile/final.tcl,$(TILE_SETTINGS))
+$(T)/final.md5: $(T)/7_eco2.odb FORCE
+	$(call stamp,$(T)/7_eco2.odb $(TILE_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/tile/final.tcl,$(TILE_SETTINGS))
 
 $(T)/final.def: $(T)/final.md5
 	@echo "== tile final reports"
@@ -138,6 +165,7 @@ tile-place: $(T)/5_place.odb
 tile-cts: $(T)/6_cts.odb
 tile-route: $(T)/7_route.odb
 tile-eco: $(T)/7_eco.odb
+tile-resize: $(T)/7_resize.odb
 tile-final: $(T)/final.gds
 
 # sign-off of the whole tile, every check

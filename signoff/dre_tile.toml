@@ -2,10 +2,14 @@
 include = "signoff/dre_tile.limits.toml"
 design = "designs/dre_tile.json"
 
+# The tile's build folder; -D build=... judges a copy built beside it.
+[vars]
+build = "build/dre_tile"
+
 [files]
-synth = "build/dre_tile/1_synth.v"
-odb = "build/dre_tile/final.odb"
-gds = "build/dre_tile/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,7 +2,11 @@
 
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
-open_checkpoint $::env(BUILD_DIR)/7_route.odb
+# ECO_FROM names the routed database and its SPEF (7_route, or 7_resize for the round after the resize stage), ECO_OUT
+# the database written.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "7_eco"}]
+open_checkpoint $::env(BUILD_DIR)/$eco_from.odb
 set ::clock_tree_built 1
 read_constraints $::env(TILE_SDC) func
 set reports $::env(BUILD_DIR)/reports
@@ -10,14 +14,43 @@ file mkdir $reports
 
 # time on the routed tile's extraction, made in a session of its own
 source $::env(FLOW_DIR)/common/extract.tcl
-read_routed_spef $::env(BUILD_DIR)/7_route.spef
+read_routed_spef $::env(BUILD_DIR)/$eco_from.spef
 proc report_slack {label} {
   puts [format "timing %s: setup WNS %.1f ps, TNS %.1f ps at SS, hold WNS %.1f ps at FF" $label \
     [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS] [sta::worst_slack -min -corner FF]]
 }
 report_slack "before the ECO"
+
+# keep the clock tree on the Vt it was built with
+# The tree stage builds every clock buffer in LVT. An earlier version of the hold step below took the first cells of a
+# hold path, which are the launch clock's buffers, and slowed 143 of them to RVT on one branch and not on another:
+# the tile's hold went from -0.17 to -4.9 ps (run tile-10-resize). Clock buffers are now set back to LVT and never swapped.
+set ::clock_cells [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    # keyed by the database's name, and by the timer's, which has no escapes before a bus bit's brackets
+    set name [[$iterm getInst] getName]
+    set master [[[$iterm getInst] getMaster] getName]
+    dict set ::clock_cells $name $master
+    dict set ::clock_cells [string map {\\ {}} $name] $master
+  }
+}
+set restored_clock 0
+set clock_count 0
+dict for {name master} $::clock_cells {
+  if {[string first \\ $name] < 0 && [string first \[ $name] >= 0} continue
+  incr clock_count
+  if {[regexp {^ICG} $master]} continue
+  if {[regexp {^(\S+)_ASAP7_75t_(R|SL)$} $master -> base]} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_ASAP7_75t_L] 0]
+    incr restored_clock
+  }
+}
+puts "eco: $clock_count clock tree cells, $restored_clock set back to LVT"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 -corner SS \
-  > $reports/7_eco_setup_before.rpt
+  > $reports/${eco_out}_setup_before.rpt
 
 # swap the cells of paths within the margin to a faster Vt
 # RVT goes to LVT and LVT to SLVT. The kit draws the three Vts of a cell alike but for the implant, so the routed wires
@@ -38,6 +71,7 @@ for {set round 1} {$round <= 20} {incr round} {
       set cell [$pin instance]
       if {[catch {get_property $cell ref_name} master]} continue
       if {[regexp {^(DFF|SDF|ICG|DLL|TIE)} $master]} continue
+      if {[dict exists $::clock_cells [get_full_name $cell]]} continue
       dict set cells [get_full_name $cell] $master
     }
   }
@@ -89,6 +123,7 @@ for {set round 1} {$round <= 5} {incr round} {
     foreach driver_pin $driver {
       set cell [get_cells -of_objects $driver_pin]
       if {[regexp {^(DFF|SDF|ICG|DLL|TIE)} [get_property $cell ref_name]]} continue
+      if {[dict exists $::clock_cells [get_full_name $cell]]} continue
       dict set drivers [get_full_name $cell] 1
     }
   }
@@ -101,8 +136,10 @@ for {set round 1} {$round <= 5} {incr round} {
 puts "eco: $slew_swaps drivers swapped for slew"
 
 # take back the swaps on paths that come near hold at FF
-# Sign-off read the routed tile's hold 2.2 ps worse than this extraction (+1.5 against +3.7 ps).
-set hold_floor 4
+# Sign-off read the routed tile's hold 2.2 ps worse than this extraction (+1.5 against +3.7 ps), and at a floor of 4 ps
+# one scan input path still missed by 0.17 ps (signoff-tile-03). Flat timing of a block inside its top reads hold 4 to
+# 6 ps worse than the block alone, so the floor is 10 ps.
+set hold_floor 10
 set restored 0
 set taken {}
 foreach end [find_timing_paths -path_delay min -corner FF -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_floor] {
@@ -120,7 +157,8 @@ puts "eco: $restored swaps taken back for hold"
 
 # slow the paths that still come near hold at FF
 # The first cell on such a path that is not RVT yet moves to a slower Vt, where its own worst setup slack at SS keeps
-# 50 ps. Sign-off read a scan input's hold 1.4 ps worse than this extraction (-0.3 against +1.1 ps).
+# 25 ps. Sign-off read a scan input's hold 1.4 ps worse than this extraction (-0.3 against +1.1 ps). At a guard of 50 ps
+# the LVT input buffer of scan_in[1] was left, and that path missed hold by 0.17 ps (signoff-tile-03).
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set slowed 0
 set candidates {}
@@ -139,9 +177,10 @@ foreach path_pins $candidates {
     set master [get_property $cell ref_name]
     if {[regexp {^(DFF|SDF|ICG|DLL|TIE)} $master]} continue
     set name [get_full_name $cell]
+    if {[dict exists $::clock_cells $name]} continue
     if {[dict exists $::original $name] || [dict exists $chosen $name]} continue
     if {[string match *_ASAP7_75t_R $master]} continue
-    if {[get_property $pin slack_max] < 50} continue
+    if {[get_property $pin slack_max] < 25} continue
     dict set chosen $name $master
     break
   }
@@ -162,10 +201,10 @@ dict for {name master} $chosen {
 puts "eco: $slowed cells on near hold paths swapped to a slower Vt"
 report_slack "after the ECO"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 -corner SS \
-  > $reports/7_eco_setup_after.rpt
+  > $reports/${eco_out}_setup_after.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 -corner FF \
-  > $reports/7_eco_hold_after.rpt
+  > $reports/${eco_out}_hold_after.rpt
 
 check_placement -verbose
 check_supplies
-write_db $::env(BUILD_DIR)/7_eco.odb
+write_db $::env(BUILD_DIR)/$eco_out.odb

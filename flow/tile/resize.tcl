@@ -1,0 +1,152 @@
+# Tile ECO, second step: upsize the drivers of slow transitions that a Vt swap cannot speed, and route their nets again
+
+# The first step (eco.tcl) swaps Vts only, which keeps every wire. A driver that is already SLVT can only grow: sign-off
+# read 8 pins at SS over the kit's 320 ps on one net that a SLVT BUFx6f drives to 27 loads (signoff-tile-03). A bigger
+# cell has another outline, so it is legalized with every other cell locked, and its nets are routed again.
+
+set ::flow_corners {SS FF}
+source $::env(FLOW_DIR)/common/setup.tcl
+open_checkpoint $::env(BUILD_DIR)/7_eco.odb
+set ::clock_tree_built 1
+read_constraints $::env(TILE_SDC) func
+set_routing_layers -signal M2-M6 -clock M2-M6
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# time on the routed tile's extraction: the first step changed no wire
+source $::env(FLOW_DIR)/common/extract.tcl
+read_routed_spef $::env(BUILD_DIR)/7_route.spef
+
+# drivers of pins within 20 ps of the kit's limit, already at the fastest Vt
+set_max_transition 300 [current_design]
+tee -quiet -variable said { report_check_types -max_slew -violators -corner SS }
+set drivers [dict create]
+foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $said] {
+  foreach driver_pin [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver_pin]
+    dict set drivers [get_full_name $cell] [get_property $cell ref_name]
+  }
+}
+puts "resize: [dict size $drivers] drivers of pins over 300 ps at SS: [dict values $drivers]"
+
+# the next bigger buffer or inverter at SLVT
+# Only buffers and inverters grow here; any other driver is left and named.
+set ladders {
+  {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc bigger {master} {
+  if {![regexp {^(\S+)_ASAP7_75t_SL$} $master -> base]} { return "" }
+  foreach ladder $::ladders {
+    set at [lsearch -exact $ladder $base]
+    if {$at < 0} continue
+    # two steps up, where the ladder has them: one step bought too little on a long net
+    set to [lindex $ladder [expr {min($at + 2, [llength $ladder] - 1)}]]
+    if {$to eq $base} { return "" }
+    return ${to}_ASAP7_75t_SL
+  }
+  return ""
+}
+
+# record each net's pins and each cell's place, to know which wires to take off afterwards
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_state $inst] }
+
+global_route -start_incremental
+set resized {}
+dict for {name master} $drivers {
+  set to [bigger $master]
+  if {$to eq ""} { puts "resize: $name ($master) is not a SLVT buffer or inverter, or has no bigger size: left"; continue }
+  set lib_cell [get_lib_cells -quiet */$to]
+  if {![llength $lib_cell]} { puts "resize: no cell $to for $name: left"; continue }
+  replace_cell [get_cells $name] [lindex $lib_cell 0]
+  lappend resized $name
+  puts "resize: $name from $master to $to"
+}
+
+# legalize the resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $cells_before [$inst getName]] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# take the wires off every net that reaches a resized or moved cell
+proc take_wires {net} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { return 0 }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+set touched 0
+foreach inst [$block getInsts] {
+  if {[dict get $cells_before [$inst getName]] eq [cell_state $inst]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { incr touched [take_wires [$iterm getNet]] }
+  }
+}
+# and off the nets of pins that an earlier attempt's router found without access
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched: on the SE pin of a
+# tracker flop 60 um from any resized cell, in a first run of this stage and in a probe before it. Such a net's wires
+# come off too, and the stage runs again in a new session (see the Makefile), as an in-session retry rerouted the tile.
+set access_file $::env(BUILD_DIR)/7_resize_access.txt
+set access_pins {}
+if {[file exists $access_file]} {
+  set channel [open $access_file]; set access_pins [split [string trim [read $channel]] \n]; close $channel
+}
+foreach pin_name $access_pins {
+  if {$pin_name eq ""} continue
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { error "resize: $access_file names $pin_name, which is not in the tile" }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  incr touched [take_wires $net]
+  puts "resize: wires of [$net getName] taken off, for $pin_name"
+}
+
+# and off every net that reaches a scan-enable pin
+# Three runs of this stage stopped, one after the other, on SE pins of three flops far from any resized cell, each on
+# an SE net that had kept its wires; once a net's wires were off, its pins routed. So all SE nets are routed again.
+set se_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      incr touched [take_wires $net]
+      incr se_nets
+      break
+    }
+  }
+}
+puts "resize: [llength $resized] cells resized, wires taken off $touched nets, $se_nets of them nets of SE pins"
+global_route -end_incremental -congestion_report_file $reports/7_resize_congestion.rpt
+
+# route in detail
+# A stop on a pin without access names the pin in the access file, and ends the session with code 3.
+set log $reports/7_resize_route.log
+if {[catch { tee -file $log [list detailed_route -output_drc $reports/7_resize_drc.rpt -verbose 1] } message]} {
+  set channel [open $log]; set text [read $channel]; close $channel
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+    error "resize: detailed routing stopped: $message"
+  }
+  # the router prints the name as the database holds it, with the brackets of a bus bit escaped
+  if {$pin_name in $access_pins} { error "resize: $pin_name is still without access after its net lost its wires" }
+  set channel [open $access_file a]; puts $channel $pin_name; close $channel
+  puts "resize: routing stopped on $pin_name without access; named in $access_file for the next session"
+  exit 3
+}
+set markers [detailed_route_num_drvs]
+puts "resize: detailed route left $markers violations"
+if {$markers} { error "resize: detailed routing left $markers violations" }
+
+check_supplies
+write_db $::env(BUILD_DIR)/7_resize.odb

@@ -142,9 +142,9 @@ place.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks (the project's test command, run by `.ci/run`) |
-| `make tile-synth`, `tile-floorplan`, `tile-pdn`, `tile-gplace`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-final` | Tile flow by stage, each restarting from the last checkpoint whose inputs are unchanged; `tile-eco` swaps Vts on the routed tile's SPEF, and `tile-final` fills, extracts, writes the netlist, DEF, SPEF and GDS |
+| `make tile-synth`, `tile-floorplan`, `tile-pdn`, `tile-gplace`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-resize`, `tile-final` | Tile flow by stage, each restarting from the last checkpoint whose inputs are unchanged; `tile-eco` swaps Vts on the routed tile's SPEF, `tile-resize` upsizes SLVT drivers of slow transitions and routes their nets again, and `tile-final` fills, extracts, writes the netlist, DEF, SPEF and GDS |
 | `make tile-views` | LEF and Liberty (SS, TT, FF, each in a session of its own) of the routed tile for the top |
-| `make top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | Top flow by stage; `top-final` reads the routed database, or the ECO's with `TOP_FINAL_FROM=6_eco` (the ECO stage has not yet run) |
+| `make top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-grid`, `top-eco`, `top-final` | Top flow by stage; `top-grid` cuts the top's M6 and M7 straps back from the tiles on a database routed before the grid stage kept them off, and `top-final` reads its database, or the timing ECO's with `TOP_FINAL_FROM=6_eco` |
 | `make tile-signoff`, `top-signoff` | The whole `signoff` run of one level |
 | `make own-checks`, `own-checks-test` | The project's own checks on the final databases and netlists, and each on its bad input |
 | `make scan-sim`, `xcheck`, `power-sim`, `upf-check`, `flat-sta` | One own check; each has a `-test` target |
