@@ -23,8 +23,9 @@ report_slack "before the ECO"
 
 # keep the clock tree on the Vt it was built with
 # The tree stage builds every clock buffer in LVT. An earlier version of the hold step below took the first cells of a
-# hold path, which are the launch clock's buffers, and slowed 143 of them to RVT on one branch and not on another:
-# the tile's hold went from -0.17 to -4.9 ps (run tile-10-resize). Clock buffers are now set back to LVT and never swapped.
+# hold path, which are the launch clock's buffers, and slowed some of them to RVT on one branch and not on another (90
+# in the resized tile); the flow read the tile's hold at -4.9 ps after such a round (run tile-10-resize). Clock buffers
+# are now set back to LVT and never swapped.
 set ::clock_cells [dict create]
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
