@@ -172,6 +172,14 @@ Overflow is from global routing.
      - 125 congested gcells
      - 0 router violations
      - 48,542 cells without fill and taps
+   * - tile-10-resize
+     - GDS after resizing three drivers and a second Vt ECO (sign-off in signoff-tile-04, runs 04 and 05; run 05 PASS)
+     - +12.2 ps (sign-off, func, SS)
+     - 0
+     - +1.08 ps (sign-off, FF)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 30,171 cells, 5,140.5 um2
    * - top-07-grid
      - Grid ECO on run top-06-route's routed database, GDS (sign-off in signoff-top-03); timing ECO stopped
      - -125.4 ps (sign-off, func, SS)

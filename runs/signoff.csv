@@ -1,16 +1,16 @@
 name,figure,value
-dre_tile,cell_area_um2,5140.4
+dre_tile,cell_area_um2,5140.54
 dre_tile,core_area_um2,9177
 dre_tile,die_area_um2,9607.52
 dre_tile,excepted_endpoints,0
 dre_tile,exceptions,4
-dre_tile,hold_slack_ns,-0.000168
+dre_tile,hold_slack_ns,0.001079
 dre_tile,period_ns,0.888
-dre_tile,power_mw,8.72212
-dre_tile,setup_slack_ns,0.019204
+dre_tile,power_mw,8.71437
+dre_tile,setup_slack_ns,0.012184
 dre_tile,synth_cells,28238
 dre_tile,timed_endpoints,27694
-dre_tile,wire_length_um,217369
+dre_tile,wire_length_um,217386
 kuching_dre,bench_bytes_per_kcycle,8000
 kuching_dre,bench_cycles,20668
 kuching_dre,bench_gap_bytes_per_kcycle,7784

@@ -19,67 +19,73 @@ the elbow.
 
 ## Status
 
-**Nothing is signed off.** Only a `signoff` run that ends in `SIGNOFF PASS` at
-every level is a sign-off, and no such run has been made.
+**The tile is signed off; the top is not.** Only a `signoff` run that ends in
+`SIGNOFF PASS` at every level is a sign-off of the design. The tile's whole
+run 05 (`runs/signoff-tile-04.rst`, tile of run tile-10-resize, scripts of
+commit 58562a7) ends in `SIGNOFF PASS dre_tile: 26 passed`, on the GDS that the
+top's GDS now merges. The top's last whole run (`runs/signoff-top-03.rst`)
+ends in `SIGNOFF FAIL`; the design as a whole is therefore not signed off.
 
-The tile was rebuilt from synthesis in this round (run tile-09-rebuild). Its
-whole sign-off run on the GDS that the top merges (`runs/signoff-tile-03.rst`)
-fails on two small items: hold by 0.17 ps on one scan input path, and slew on
-8 pins of one net (0.342 ns against 0.32 ns). Setup is met (+19.2 ps); DRC,
-LVS, IR, gate-level simulation and the rest pass.
+The tile (run tile-10-resize) grew three SLVT drivers of slow transitions on
+the routed tile, routed their nets and all scan-enable nets again, and ran its
+Vt ECO a second time with the clock tree kept in LVT: setup +12.2 ps and hold
++1.08 ps at sign-off, worst slew 0.2976 ns against 0.32 ns. Its hold margin
+is small, and flat timing of a block inside its top has read hold 4 to 6 ps
+worse than the block alone on this kit.
 
-The top was rebuilt on a larger elbow (runs top-05-trial and top-06-route):
-the spine and trunk are wider, each tile's arm registers start halfway along
-its bus, and each tile has its own clamp-enable and reset registers. It is
-routed with no router violation (against 15,311 left in run top-04-route) and
-streamed to a GDS with the tile's merged. Its flow timing on extracted
-parasitics misses setup by 125.3 ps and hold by 189.9 ps in func, with no
-repair after routing (the ECO stage is written but has not run). A whole
-sign-off run of this top (`signoff-top-02`) was started and stopped after
-82 minutes, before it finished; `runs/signoff-top-02.rst` lists the checks it had
-judged by then. Gate-level simulation, equivalence, crossings, coverage,
-mutants, power, grid, placement and macros pass there. The last complete
-sign-off run of the top is that of the older floorplan
-(`runs/signoff-top-01.rst`).
+The top (run top-07-grid) is run top-06-route's routed top with its power
+grid cut back from the tiles: up to then the top's M6 and M7 straps crossed
+every tile over the tile's own VDD_SW and VSS straps, which shorted the
+supplies and caused the top's M6, V6 and M7 deck errors. Its complete
+sign-off run 03 (on the tile of run tile-09-rebuild) passes LVS, routing,
+gate-level simulation, equivalence, crossings, coverage, mutants, power, grid,
+placement and macros, and the deck's items on the 621 windows drawn; it fails
+on timing (setup -125.4 ps and hold -189.9 ps in func, hold -611.9 ps in shift
+at SS), clocks (port skew 149.9 ps against 44.4 ps, clock pin slew 212.7 ps
+against 60 ps), slew (53 pins) and static IR (channel-edge rows that no M5
+strap reaches, and 2.3% in the elbow's lower left against 1.6%). The timing
+misses come from the tree stage, which clocks the vertical spine's registers
+up to about 200 ps after the rest (`runs/top-07-grid.rst`); hold repair on the
+routed top did not converge in 50 minutes and was stopped. The top's GDS was
+then streamed again with the tile of run tile-10-resize merged; a partial run
+of `drc` and `lvs` on it (`--only`, no sign-off) passed LVS, and its DRC had
+not finished when this round ended.
 
 RTL was frozen at commit b1032a9. Three changes followed, each with the
 report that called for it: e7a8846 (the tile's assertions wait for the first
 reset; the top's gate-level simulation failed at time 0), 7fc80e1 (each
 tile's clamps take `iso_n` through a register beside the tile; output setup
 missed by 486.9 ps) and 1de367e (each tile's reset from a register of its
-own; the tile's `rst_n` budget missed by 252.4 ps). Any further RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit.
+own; the tile's `rst_n` budget missed by 252.4 ps). No RTL changed in this
+round. Any further RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
-The tile's figures come from run tile-09-rebuild (scripts of commit
-4fa751d) and its sign-off run 03, recorded in `runs/signoff.csv`. The top's
-placement and tree figures come from this round's build (scripts of commit
-3e7b93d); the top's sign-off figures from run top-04-route and
-`runs/signoff-top-01.rst`, on the older floorplan and RTL. Each run has a
-record in `runs/`.
+The tile's figures come from run tile-10-resize and its sign-off run 05; the
+top's from run top-07-grid (scripts of commit 79cc9b9) and its sign-off run
+03, all recorded in `runs/signoff.csv`. Each run has a record in `runs/`.
 
 | Target (specification) | Measured | Where it comes from |
 |---|---|---|
-| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile: setup +19.2 ps in func at SS, routed and extracted. Top: -125.3 ps in func at SS on the flow's extraction of the routed top (+0.3 ps after the tree, before routing) | tile sign-off run 03; run top-06-route final stage |
-| Hold at FF, 8 ps uncertainty | Tile: -0.17 ps on one scan input path, the rest met. Top: -189.9 ps in func on the flow's extraction (-128.7 ps after the tree, where hold repair left 5,515 endpoints) | tile sign-off run 03; run top-06-route |
-| Modes func, tiles_off, shift | The tile timed by sign-off in every mode on extracted parasitics; the top by its flow's final stage in every mode | as above |
+| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile: setup +12.2 ps in func at SS, routed and extracted. Top: -125.4 ps in func at SS on 537 endpoints (+0.3 ps in the flow after the tree, before routing) | tile sign-off run 05 (run tile-10-resize); top sign-off run 03 (run top-07-grid) |
+| Hold at FF, 8 ps uncertainty | Tile: +1.08 ps. Top: -189.9 ps in func on 1,105 endpoints, and -611.9 ps at SS in shift (register port inputs) | tile sign-off run 05; top sign-off run 03 |
+| Modes func, tiles_off, shift | Both levels timed by sign-off in every mode on extracted parasitics | as above |
 | Eight bytes per cycle (`bytes_per_kcycle` 8000) | 8000 | testbench run `workload`, sign-off bench check at both levels |
 | One idle cycle after each 288-byte row | 7784 of 7784 offered (`gap_bytes_per_kcycle`) | testbench run `rate_gap` |
 | Carry update in one cycle, true start back within 11 cycles | 10 cycles (RTL structure, tile assertion on every window) | `doc/specification.rst`, "Cycle budget" |
-| Tile about 26,000 cells, `NSTATES` 12 to 20 | 28,238 synthesized at `NSTATES` 20, 30,171 routed (without fill and taps) | tile synthesis and run tile-09-rebuild |
-| Top about 17,000 cells of its own, ceiling 34,000 | 33,825 synthesized (over the estimate, under the ceiling), 48,542 routed (fill and taps left out) | top synthesis, run top-06-route |
+| Tile about 26,000 cells, `NSTATES` 12 to 20 | 28,238 synthesized at `NSTATES` 20, 30,171 routed (without fill and taps) | tile synthesis and run tile-10-resize |
+| Top about 17,000 cells of its own, ceiling 34,000 | 33,825 synthesized (over the estimate, under the ceiling), 48,542 routed (fill and taps left out) | top synthesis, run top-07-grid |
 | SLVT at most 28% of cells | tile 3.2%, top 2.5% of the final netlists (fill and taps left out) | `flow/common/cell_report.py` on both `final.v` |
 | Tile utilization 58% | 56.4% routed (5,173.1 um2 of cells and taps in 9,177 um2), within the final band of 56 to 60% | floorplan check on the tile's `final.odb` (`scripts/check_floorplan.tcl`), also its pins, layers and 5 chains of 1,371 or 1,372 |
 | Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (run top-06-route) |
-| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile passes at 8.72 mW (TT, workload). Top: not measured on this floorplan (sign-off run 02 had not reported `ir`) | tile sign-off run 03 |
+| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.082% on VDD_SW, 0.103% on VSS at 8.71 mW (TT, workload). Top: fails; 136.6% on VDD at rows on the edges of the branch channels that no M5 strap reaches, and apart from those 1% of VDD nodes over 2.3% and the SRAM `u_sram_0` at 3.2% | tile sign-off run 05; top sign-off run 03 (`runs/signoff-top-03.rst`) |
 | Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlist. Before this round it had read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
 | Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists | `make scan-sim` (run top-06-route), tile floorplan check |
 | Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (run top-06-route) |
 | Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists | `make power-sim` (run top-06-route) |
 | UPF for both domains, read by a tool | read by OpenROAD; the check traces each clamp's enable back to `iso_n`; passes on the top's `final.odb` | `make upf-check`, its test with seven broken copies |
 | Flat timing of the whole design | fails on final data: setup -125.3 ps in func and tiles_off at SS, hold -189.9 ps in func and -371.9 ps in shift at FF | `make flat-sta` (run top-06-route, `runs/signoff-top-02.rst`) |
-| Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage at both levels (tile run 03, top `--only` run of this round) |
-| Mutants 26 of 30, 14 of 20 in control logic | tile 28 and 19, top 26 and 17 | sign-off mutants at both levels (same runs) |
+| Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage at both levels (tile run 05, top run 03) |
+| Mutants 26 of 30, 14 of 20 in control logic | tile 28 and 19, top 26 and 17 | sign-off mutants at both levels (tile run 05, top run 03) |
 
 Closed: the specification and interface, the reference model and its cases,
 the full-size RTL at `NSTATES` 20, both testbenches, constraints for every
