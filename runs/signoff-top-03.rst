@@ -105,3 +105,16 @@ elbow's lower left, around the SRAMs: 1% of VDD nodes read below 0.684 V
 Timing misses are those of run 02; their cause is traced in
 ``runs/top-07-grid.rst`` (the tree stage clocks the vertical spine's
 registers up to about 200 ps after the rest).
+
+The top's GDS with the tile of run tile-10-resize
+-------------------------------------------------
+
+After this run the top's GDS was streamed again from the same DEF with the
+tile of run tile-10-resize merged (``build/kuching_dre/final.gds``; the GDS
+that this run judged is kept as
+``/var/cache/kuching/build/kuching_dre_final_tile09.gds``). A partial run on
+it, ``signoff run signoff/kuching_dre.toml --only drc,lvs -j 5 -D
+views=build/views_eco --out build/signoff/top-merge10`` (no sign-off), passed
+``lvs`` (7 of 7 items, 1,297 s). Its ``drc`` was slow beside the other runs
+and was stopped after 82 of 621 windows; a run of ``drc`` alone
+(``--only drc -j 8 --out build/signoff/top-merge10-drc``) followed.

@@ -89,43 +89,45 @@ top's from run top-07-grid (scripts of commit 79cc9b9) and its sign-off run
 
 Closed: the specification and interface, the reference model and its cases,
 the full-size RTL at `NSTATES` 20, both testbenches, constraints for every
-mode, the tile's flow to GDS with its ECO (clock tree, repair at SS and FF
-together, routing, Vt swaps on the routed tile's SPEF, fill, stream-out, views
-for the top), the top's flow to a merged GDS, with its clock trees, and the
+mode, the tile's flow to GDS with its ECO stages (clock tree, repair at SS and
+FF together, routing, Vt swaps on the routed tile's SPEF, driver resizing and
+rerouting, fill, stream-out, views for the top), the tile's sign-off
+(`SIGNOFF PASS`, run 05), the top's flow to a merged GDS with its clock trees
+and the grid ECO, a complete sign-off run of the top (run 03), and the
 project's own checks (flat timing, scan shift, four-state reset and
 power-down simulations, UPF read-back, clamps, SLVT share, utilization and
-channels), each seen to fail on a bad input.
+channels), each seen to fail on a bad input. In this round `make own-checks-test`
+passed 8 of 9; the power-down simulation's test failed because its planted
+fault no longer reached the bench, and once mended (commit 929d79b) `make
+power-sim-test` caught both of its broken inputs.
 
 Open, largest first:
 
-- A complete sign-off run of the top on this floorplan: run 02 was stopped
-  before lvs, ir, routing, levels and record had reported.
-- The top's DRC on M6, V6 and M7 over the vertical arm (6 of 9 deck items,
-  2,452 of them V6 spacing), and its clocks: port skew 150 ps against
-  44.4 ps and clock pin slew 212.7 ps against 60 ps (signoff-top-02).
-- The top's timing after routing, with no repair after the tree: setup
-  -125.3 ps in func at SS (composition logic into `u_compose.pair_map`, with
-  about 100 ps on each of two long nets), hold -189.9 ps at FF in func and
-  -611.9 ps at SS in shift (register port inputs), 53 pins over the slew
-  limit. The hold
-  misses lie between gated subtrees that the tree builder balanced apart (for
-  example `u_compose.odd_map` at 176 ps against `u_regs.access_addr` at
-  366 ps at FF after the tree, behind 15 of its delay buffers). A probe of
-  hold repair on the tree database fixed all of them with 10,660 buffers. The
-  ECO stage (`make top-eco`, hold repair on the routed top's SPEF and routing
-  of the touched nets) is written but has not run, so the final stage reads
-  the routed database.
-- The tile's hold (-0.17 ps on `scan_in[1]` to `in_data_q[42]`) and slew (8
-  loads of one SLVT `BUFx6f` net at up to 0.342 ns). Resizing the driver on
-  the routed tile stopped the router (DRT-1231); the next tile build needs a
-  slew margin in its routing stage's repair.
-- The tile's views changed with its ECO by up to 14.9 ps on some Liberty
-  arcs, after the top of this round had been built on the views before it.
-  The top's sign-off run reads the views after the ECO, and a build from a
-  clean checkout writes them before the top is built.
-- The own checks' bad-input tests (`make own-checks-test`) were not run again
-  in this round; the clamp and UPF checks' tests were (five and seven planted
-  faults, each caught).
+- The top's clock tree. It clocks the vertical spine's registers (`u_spine_v`)
+  up to about 200 ps after the rest of the ungated tree, and the composition
+  map gate's subtree earliest; that gives hold -189.9 ps at FF in func on
+  1,105 endpoints, port skew 149.9 ps against 44.4 ps and clock pin slew
+  212.7 ps against 60 ps on the tile reset registers (signoff-top-03). The
+  tree stage has to be rebuilt; hold repair on the routed top (`make
+  top-eco`) was still at its first iteration after 50 minutes and was stopped.
+- The top's setup (-125.4 ps at SS in func, composition logic into
+  `u_compose.pair_map` with about 100 ps on each of two long nets), 53 pins
+  over the slew limit, and shift hold at SS (-611.9 ps, register port inputs
+  captured by `clk` registers behind the tree's delay buffers; the SDC's
+  crossing exceptions apply in func and tiles_off only, and OpenSTA times an
+  SDFH's D input while SE is held at 1). No repair ran after routing.
+- The top's static IR: rows at the edges of the branch channels, next to a
+  tile's halo, whose rails no M5 strap reaches (136.6% on VDD in the solver),
+  and 2.3% on 1% of VDD nodes in the elbow's lower left around the SRAMs,
+  against 1.6%. Both need the grid stage and a new route.
+- The top's DRC on the GDS with the tile of run tile-10-resize merged: a
+  partial run (`--only drc,lvs`) passed LVS; its DRC had not finished when
+  this round ended. Run 03 judged 621 of 3,102 windows; the others were not
+  checked.
+- The tile's hold margin is 1.08 ps at FF; flat timing inside the top may read
+  it worse.
+- The top's flow timing report reads shift setup -2,308.6 ps where sign-off
+  passes; not traced.
 - Buffering with the output stalled is 194 beats, set by the 64-entry decision
   queue, so the 512-word staging ring is never filled.
 - Tile mutant survivors (reset paths of the table and mark-store gates) and top
@@ -148,7 +150,7 @@ place.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks (the project's test command, run by `.ci/run`) |
-| `make tile-synth`, `tile-floorplan`, `tile-pdn`, `tile-gplace`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-resize`, `tile-final` | Tile flow by stage, each restarting from the last checkpoint whose inputs are unchanged; `tile-eco` swaps Vts on the routed tile's SPEF, `tile-resize` upsizes SLVT drivers of slow transitions and routes their nets again, and `tile-final` fills, extracts, writes the netlist, DEF, SPEF and GDS |
+| `make tile-synth`, `tile-floorplan`, `tile-pdn`, `tile-gplace`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-resize`, `tile-final` | Tile flow by stage, each restarting from the last checkpoint whose inputs are unchanged; `tile-eco` swaps Vts on the routed tile's SPEF, `tile-resize` upsizes SLVT drivers of slow transitions and routes their nets and the scan-enable nets again, and `tile-final` swaps Vts once more on the resized tile's SPEF (`7_eco2`), then fills, extracts, writes the netlist, DEF, SPEF and GDS |
 | `make tile-views` | LEF and Liberty (SS, TT, FF, each in a session of its own) of the routed tile for the top |
 | `make top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-grid`, `top-eco`, `top-final` | Top flow by stage; `top-grid` cuts the top's M6 and M7 straps back from the tiles on a database routed before the grid stage kept them off, and `top-final` reads its database, or the timing ECO's with `TOP_FINAL_FROM=6_eco` |
 | `make tile-signoff`, `top-signoff` | The whole `signoff` run of one level |
