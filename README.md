@@ -75,15 +75,15 @@ top's from run top-07-grid (scripts of commit 79cc9b9) and its sign-off run
 | Tile about 26,000 cells, `NSTATES` 12 to 20 | 28,238 synthesized at `NSTATES` 20, 30,171 routed (without fill and taps) | tile synthesis and run tile-10-resize |
 | Top about 17,000 cells of its own, ceiling 34,000 | 33,825 synthesized (over the estimate, under the ceiling), 48,542 routed (fill and taps left out) | top synthesis, run top-07-grid |
 | SLVT at most 28% of cells | tile 3.2%, top 2.5% of the final netlists (fill and taps left out) | `flow/common/cell_report.py` on both `final.v` |
-| Tile utilization 58% | 56.4% routed (5,173.1 um2 of cells and taps in 9,177 um2), within the final band of 56 to 60% | floorplan check on the tile's `final.odb` (`scripts/check_floorplan.tcl`), also its pins, layers and 5 chains of 1,371 or 1,372 |
-| Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (run top-06-route) |
+| Tile utilization 58% | 56.4% routed (5,173.2 um2 of cells and taps in 9,177 um2, run tile-10-resize), within the final band of 56 to 60% | floorplan check on the tile's `final.odb` (`scripts/check_floorplan.tcl`), also its pins, layers and 5 chains of 1,371 or 1,372 |
+| Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (run top-07-grid) |
 | Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.082% on VDD_SW, 0.103% on VSS at 8.71 mW (TT, workload). Top: fails; 136.6% on VDD at rows on the edges of the branch channels that no M5 strap reaches, and apart from those 1% of VDD nodes over 2.3% and the SRAM `u_sram_0` at 3.2% | tile sign-off run 05; top sign-off run 03 (`runs/signoff-top-03.rst`) |
-| Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlist. Before this round it had read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
-| Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists | `make scan-sim` (run top-06-route), tile floorplan check |
-| Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (run top-06-route) |
-| Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists | `make power-sim` (run top-06-route) |
+| Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlist. An earlier version of the check read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
+| Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists | `make scan-sim` (runs tile-10-resize and top-07-grid), tile floorplan check |
+| Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (runs tile-10-resize and top-07-grid) |
+| Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists | `make power-sim` (runs tile-10-resize and top-07-grid) |
 | UPF for both domains, read by a tool | read by OpenROAD; the check traces each clamp's enable back to `iso_n`; passes on the top's `final.odb` | `make upf-check`, its test with seven broken copies |
-| Flat timing of the whole design | fails on final data: setup -125.3 ps in func and tiles_off at SS, hold -189.9 ps in func and -371.9 ps in shift at FF | `make flat-sta` (run top-06-route, `runs/signoff-top-02.rst`) |
+| Flat timing of the whole design | fails: setup -125.4 ps in func and tiles_off at SS, hold -189.9 ps in func and tiles_off and -371.9 ps in shift at FF; hold inside each of the eight tiles +1.1 ps, as the tile alone | `make flat-sta` on both levels' final data (runs tile-10-resize and top-07-grid, parasitics of tile sign-off run 05 and top run 03) |
 | Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage at both levels (tile run 05, top run 03) |
 | Mutants 26 of 30, 14 of 20 in control logic | tile 28 and 19, top 26 and 17 | sign-off mutants at both levels (tile run 05, top run 03) |
 
@@ -121,11 +121,11 @@ Open, largest first:
   and 2.3% on 1% of VDD nodes in the elbow's lower left around the SRAMs,
   against 1.6%. Both need the grid stage and a new route.
 - The top's DRC on the GDS with the tile of run tile-10-resize merged: a
-  partial run (`--only drc,lvs`) passed LVS; its DRC had not finished when
-  this round ended. Run 03 judged 621 of 3,102 windows; the others were not
+  partial run (`--only drc,lvs`) passed LVS; a run of `drc` alone had drawn
+  262 of its 621 windows and reported nothing when this round ended. Run 03 judged 621 of 3,102 windows; the others were not
   checked.
-- The tile's hold margin is 1.08 ps at FF; flat timing inside the top may read
-  it worse.
+- The tile's hold margin is 1.08 ps at FF (flat timing reads +1.1 ps inside
+  each of the eight copies): any change to the tile or its views may break it.
 - The top's flow timing report reads shift setup -2,308.6 ps where sign-off
   passes; not traced.
 - Buffering with the output stalled is 194 beats, set by the 64-entry decision
