@@ -122,8 +122,8 @@ Open, largest first:
   against 1.6%. Both need the grid stage and a new route.
 - The top's DRC on the GDS with the tile of run tile-10-resize merged: a
   partial run (`--only drc,lvs`) passed LVS; a run of `drc` alone had drawn
-  262 of its 621 windows and reported nothing when this round ended. Run 03 judged 621 of 3,102 windows; the others were not
-  checked.
+  262 of its 621 windows and reported nothing when this round ended. Run 03
+  judged 621 of 3,102 windows; the others were not checked.
 - The tile's hold margin is 1.08 ps at FF (flat timing reads +1.1 ps inside
   each of the eight copies): any change to the tile or its views may break it.
 - The top's flow timing report reads shift setup -2,308.6 ps where sign-off
