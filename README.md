@@ -48,8 +48,8 @@ misses come from the tree stage, which clocks the vertical spine's registers
 up to about 200 ps after the rest (`runs/top-07-grid.rst`); hold repair on the
 routed top did not converge in 50 minutes and was stopped. The top's GDS was
 then streamed again with the tile of run tile-10-resize merged; a partial run
-of `drc` and `lvs` on it (`--only`, no sign-off) passed LVS, and its DRC had
-not finished when this round ended.
+of `drc` and `lvs` on it (`--only`, no sign-off) passed LVS; its DRC was not
+finished when it was stopped.
 
 RTL was frozen at commit b1032a9. Three changes followed, each with the
 report that called for it: e7a8846 (the tile's assertions wait for the first
@@ -121,8 +121,9 @@ Open, largest first:
   and 2.3% on 1% of VDD nodes in the elbow's lower left around the SRAMs,
   against 1.6%. Both need the grid stage and a new route.
 - The top's DRC on the GDS with the tile of run tile-10-resize merged: a
-  partial run (`--only drc,lvs`) passed LVS; a run of `drc` alone had drawn
-  262 of its 621 windows and reported nothing when this round ended. Run 03
+  partial run (`--only drc,lvs`) passed LVS; a run of `drc` alone was stopped
+  after about 270 of its 621 windows, to leave the machine to the landing
+  checks, and reported nothing. Run 03
   judged 621 of 3,102 windows; the others were not checked.
 - The tile's hold margin is 1.08 ps at FF (flat timing reads +1.1 ps inside
   each of the eight copies): any change to the tile or its views may break it.
