@@ -134,9 +134,10 @@ $(K)/6_eco.md5: FORCE $(K)/6_grid.odb $(K)/6_route.spef
 	$(call stamp,$(K)/6_grid.odb $(K)/6_route.spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl,$(ASAP7_VTS))
 
 # A session that stops on a pin without access (exit 3) has named it for the next, which takes its net's wires off too.
+# The names stay for a later make on the same inputs (a session that was stopped), and go when the inputs change.
 $(K)/6_eco.odb: $(K)/6_eco.md5
 	@echo "== top ECO"
-	@rm -f $(K)/6_eco_access.txt
+	@find $(K)/6_eco_access.txt ! -newer $(K)/6_eco.md5 -delete 2>/dev/null || true
 	@for attempt in 1 2 3 4 5; do \
 	  $(TOP_ENV) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_eco_$$attempt.log flow/top/eco.tcl; status=$$?; \
 	  test $$status -eq 3 || exit $$status; \
