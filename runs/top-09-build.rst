@@ -194,3 +194,39 @@ flip-flops (QN to SI), a shift path between two groups of the tree. The
 output setup misses are tile chains leaving through their clamps in func,
 where the clamp's enable register launches onto ``scan_out``; they are not
 shift paths.
+
+A whole sign-off run on the final data before the timing ECO (stopped)
+----------------------------------------------------------------------
+
+``signoff run signoff/kuching_dre.toml -j 4 --out build/signoff/top-09-full``
+on the same final data, started beside the timing ECO's second session. At
+1 h 19 min the ECO's router and this run together used the machine's 47 GB:
+the kernel stopped the ECO's session (27.8 GB), and this run was then stopped
+by hand so that the ECO could run alone. It had reported these checks, every
+one passing; the rest (``slack``, ``clocks``, ``electrical``, ``exceptions``,
+``constrained``, ``sdc``, ``ir``, ``routing``, ``drc``, ``mutants``,
+``levels``) had not reported, so this is no sign-off run and its figures are
+not in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 86 s
+   PASS  design       14 of 14 items passed, 96 s
+   PASS  structure    7 of 7 items passed, 124 s
+   PASS  equiv        6 of 6 items passed, 353 s
+   PASS  bench        16 of 16 items passed, 798 s
+   PASS  coverage     3 of 3 items passed, 1119 s
+   PASS  gatesim      24 of 24 items passed, 1253 s
+   PASS  rtl          6 of 6 items passed, 1310 s
+   PASS  placement    4 of 4 items passed, 1322 s
+   PASS  grid         9 of 9 items passed, 1406 s
+   PASS  lvs          7 of 7 items passed, 1985 s
+   PASS  macros       11 of 11 items passed, 1986 s
+   PASS  power        4 of 4 items passed, 4203 s
+   PASS  parasitics   3 of 3 items passed, 4557 s
+   PASS  corners      14 of 14 items passed, 4565 s
+   PASS  crossings    8 of 8 items passed, 4632 s
+
+The sign-off run and a top ECO session do not fit in memory together; the
+ECO now runs alone, and sign-off after it.
