@@ -144,10 +144,10 @@ $(K)/6_eco.odb: $(K)/6_eco.md5
 	  echo "top ECO: attempt $$attempt stopped on a pin without access, named in 6_eco_access.txt"; \
 	done; echo "top ECO: five attempts stopped on pins without access"; exit 1
 
-# extracted timing, netlist and DEF, from the routed database or the ECO's
-# The timing ECO stage has not yet run on a routed top, so the final stage reads the grid ECO's database unless
-# TOP_FINAL_FROM = 6_eco.
-TOP_FINAL_FROM ?= 6_grid
+# extracted timing, netlist and DEF, from the timing ECO's database, or the grid ECO's with TOP_FINAL_FROM = 6_grid
+# On run top-09-build the timing ECO took hold from -55.8 to -3.5 ps and setup from -122.0 to -131.9 ps (its new
+# buffers' nets routed longer than estimated); its database is the one that sign-off run 04 judged.
+TOP_FINAL_FROM ?= 6_eco
 $(K)/final.md5: FORCE $(K)/$(TOP_FINAL_FROM).odb
 	$(call stamp,$(K)/$(TOP_FINAL_FROM).odb $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/final.tcl,$(ASAP7_VTS) from=$(TOP_FINAL_FROM))
 

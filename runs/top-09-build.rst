@@ -230,3 +230,59 @@ not in ``runs/signoff.csv``:
 
 The sign-off run and a top ECO session do not fit in memory together; the
 ECO now runs alone, and sign-off after it.
+
+The timing ECO's routed result
+------------------------------
+
+``make top-eco`` (``TOP_THREADS=14``, scripts of commit 46a03ef) ran alone
+after the stop above. The access list of the earlier session was kept, so
+the session took the wires off ``net12969`` (the net of the pin
+``u_splice.u_queue.entry_word[25]`` D, DRT-1231 in the first attempt) with
+the 2,966 nets that the repairs touched, and routed all 2,967 again: 2 h 11
+min of detailed routing (8,945 s for the stage, 31.5 GB peak), 8,284
+markers after the first pass, 31 after the fourth, and one left after the
+last, the same M4 spacing to the notch's obstruction on ``net14720``. The
+wire length grew from 673,522 to 679,755 um.
+
+``make top-final TOP_FINAL_FROM=6_eco`` then extracted it and streamed it
+with the tile merged. The flow's final report, on its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before the ECO
+     - ECO's estimate before its reroute
+     - After the ECO, routed and extracted
+   * - Setup, func, SS
+     - -122.0 ps, TNS -20,765.2 ps
+     - -15.5 ps, TNS -65.9 ps
+     - -131.9 ps, TNS -21,165.1 ps
+   * - Hold, func, FF
+     - -55.8 ps, TNS -6,274.5 ps
+     - +5.0 ps
+     - -3.5 ps, TNS -3.7 ps
+   * - Pins over the slew limit (0.32 ns), SS
+     - 115, worst 0.391 ns (sign-off)
+     - 28 nets repaired by ``repair_design``
+     - 36 in the flow's report, worst 0.515 ns (``_46676_/A2``)
+
+Hold is repaired. Setup is not: the worst path (``map_2[55]`` to
+``u_compose.pair_map[58]``) runs through ``wire26638``, a BUFx2 that drives
+51.4 fF, whose 255 ps edge costs the next gate 225.6 ps. That buffer is the
+ECO's own: ``repair_design`` added it on ``net13359`` (the netlist before
+the ECO has no buffer named above ``wire26626``), and the net it drives came
+out of routing with a 500 ps edge at ``_45509_/A2`` where the repair had
+estimated a short one.
+
+A probe session on the ECO's database with this final stage's SPEF (a
+scratch script, not committed) read setup -131.9 ps after ``read_spef``,
+the same after ``set_parasitic_estimates`` and after ``global_route
+-start_incremental``, and -127.8 ps after one more ``repair_design``, which
+brought the edge at ``_45509_/A2`` from 500 to 21 ps on its estimate. So the
+ECO session does keep the routed parasitics on the nets it leaves alone; what
+misses is the estimate of the nets it adds or changes, which routing in the
+crowded elbow lays out longer than the placement estimate. An ECO that
+repairs setup on new buffers therefore needs a second round on its own
+extraction, or must be kept to sizing and Vt swaps on the setup side; neither
+was run in this session.

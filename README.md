@@ -17,7 +17,7 @@ under the spine channel, tiles 4 to 7 up the left arm beside the trunk
 channel, and the top's logic and both SRAMs fill the elbow. Each tile
 (123.984 x 77.490 um, all 253 signal pins on its top edge) is the same
 hardened block, placed upright eight times. The picture is of run
-top-09-build after its grid ECO; `make top-route-picture` draws it from the
+top-09-build after its timing ECO; `make top-route-picture` draws it from the
 current `final.gds`.
 
 ## Status
@@ -50,14 +50,17 @@ sign-off run 03 called for:
   reports that read what sign-off reads (`constraints/kuching_dre.sdc`).
 
 The rebuild is routed (one router marker left, on a wire along the notch's
-edge) and streamed with the tile merged. Its final report reads setup
--122.0 ps at SS and hold -55.8 ps at FF in func (run 03: -125.4 and
--189.9 ps): the routed clock trunks are up to 55 ps slower than the
-estimate on which the tree was aligned, and bays 0 and 4 part by about
-110 ps (`runs/top-09-build.rst`). No complete sign-off run has judged it
-yet. The static drop of the grid as it now stands (M8 and M9 also redrawn,
-on the routed database by the grid ECO), estimated with sign-off's loads
-(`scripts/top_ir.tcl`), is within the top's 1.6% on every net.
+edge) and streamed with the tile merged. Before its timing ECO its final
+report read setup -122.0 ps at SS and hold -55.8 ps at FF in func (run 03:
+-125.4 and -189.9 ps): the routed clock trunks are up to 55 ps slower than
+the estimate on which the tree was aligned, and bays 0 and 4 part by about
+110 ps. The timing ECO (`make top-eco`, commit 46a03ef) then repaired slew,
+setup and hold and routed the 2,967 nets it touched again (2 h 11 min, one
+marker left on the same wire). After it, on the flow's extraction, hold is
+-3.5 ps at FF (TNS -3.7 ps) but setup is -131.9 ps at SS, worse than before:
+the ECO's repair reached -15.5 ps on parasitics that were not the routed
+ones, so it did not fix what routing shows (`runs/top-09-build.rst`, "The
+timing ECO's routed result"). A whole sign-off run on it (run 04) was still running when this was written.
 
 RTL was frozen at commit b1032a9. Three changes followed, each with the
 report that called for it: e7a8846 (the tile's assertions wait for the first
@@ -160,7 +163,7 @@ place.
 | `make ci` | The landing checks (the project's test command, run by `.ci/run`) |
 | `make tile-synth`, `tile-floorplan`, `tile-pdn`, `tile-gplace`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-resize`, `tile-final` | Tile flow by stage, each restarting from the last checkpoint whose inputs are unchanged; `tile-eco` swaps Vts on the routed tile's SPEF, `tile-resize` upsizes SLVT drivers of slow transitions and routes their nets and the scan-enable nets again, and `tile-final` swaps Vts once more on the resized tile's SPEF (`7_eco2`), then fills, extracts, writes the netlist, DEF, SPEF and GDS |
 | `make tile-views` | LEF and Liberty (SS, TT, FF, each in a session of its own) of the routed tile for the top |
-| `make top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-grid`, `top-eco`, `top-final` | Top flow by stage; `top-grid` brings a routed database's grid to the grid stage's (it cuts M6 and M7 straps back from the tiles, and draws the wide M8 below the spine), and `top-final` reads its database, or the timing ECO's with `TOP_FINAL_FROM=6_eco` |
+| `make top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-grid`, `top-eco`, `top-final` | Top flow by stage; `top-grid` brings a routed database's grid to the grid stage's (it cuts M6 and M7 straps back from the tiles, and draws the wide M8 below the spine), and `top-final` reads the timing ECO's database, or the grid ECO's with `TOP_FINAL_FROM=6_grid` |
 | `make tile-signoff`, `top-signoff` | The whole `signoff` run of one level |
 | `make own-checks`, `own-checks-test` | The project's own checks on the final databases and netlists, and each on its bad input |
 | `make scan-sim`, `xcheck`, `power-sim`, `upf-check`, `flat-sta` | One own check; each has a `-test` target |
