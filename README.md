@@ -77,8 +77,8 @@ top's from run top-07-grid (scripts of commit 79cc9b9) and its sign-off run
 
 | Target (specification) | Measured | Where it comes from |
 |---|---|---|
-| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile: setup +12.2 ps in func at SS, routed and extracted. Top: -125.4 ps in func at SS on 537 endpoints (run 03); -122.0 ps on 420 endpoints on run top-09-build before its timing ECO | tile sign-off run 05 (run tile-10-resize); top sign-off run 03 (run top-07-grid); `signoff --only slack,clocks,electrical` on run top-09-build (`runs/top-09-build.rst`) |
-| Hold at FF, 8 ps uncertainty | Tile: +1.08 ps. Top: -189.9 ps in func on 1,105 endpoints and -611.9 ps at SS in shift (run 03); -55.8 ps on 780 endpoints, and -43.0 ps at SS in shift, on run top-09-build before its timing ECO | tile sign-off run 05; top sign-off run 03; `signoff --only slack,clocks,electrical` on run top-09-build |
+| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile: setup +12.2 ps in func at SS, routed and extracted. Top: -125.4 ps in func at SS on 537 endpoints (run 03); -122.0 ps on 420 endpoints on run top-09-build before its timing ECO; -131.9 ps after it (flow's extraction) | tile sign-off run 05 (run tile-10-resize); top sign-off run 03 (run top-07-grid); `signoff --only slack,clocks,electrical` on run top-09-build (`runs/top-09-build.rst`) |
+| Hold at FF, 8 ps uncertainty | Tile: +1.08 ps. Top: -189.9 ps in func on 1,105 endpoints and -611.9 ps at SS in shift (run 03); -55.8 ps on 780 endpoints, and -43.0 ps at SS in shift, on run top-09-build before its timing ECO; -3.5 ps after it (flow's extraction) | tile sign-off run 05; top sign-off run 03; `signoff --only slack,clocks,electrical` on run top-09-build |
 | Clock: port registers within 5% of the period of the mean arrival, clock pin slew 60 ps at TT | Top: port skew 35.7, 40.2 and 43.3 ps at SS, TT and FF, clock pin slew 48.2 ps, every item of `clocks` passes (run 03: 149.9 ps and 212.7 ps) | `signoff --only slack,clocks,electrical` on run top-09-build |
 | Modes func, tiles_off, shift | Both levels timed by sign-off in every mode on extracted parasitics | as above |
 | Eight bytes per cycle (`bytes_per_kcycle` 8000) | 8000 | testbench run `workload`, sign-off bench check at both levels |
@@ -86,15 +86,15 @@ top's from run top-07-grid (scripts of commit 79cc9b9) and its sign-off run
 | Carry update in one cycle, true start back within 11 cycles | 10 cycles (RTL structure, tile assertion on every window) | `doc/specification.rst`, "Cycle budget" |
 | Tile about 26,000 cells, `NSTATES` 12 to 20 | 28,238 synthesized at `NSTATES` 20 (run tile-09-rebuild), 30,171 routed (without fill and taps, run tile-10-resize) | tile synthesis and run tile-10-resize |
 | Top about 17,000 cells of its own, ceiling 34,000 | 33,815 synthesized as sign-off counts them (33,825 in the flow's report, which counts the 8 tiles and 2 SRAMs; over the estimate, under the ceiling), 48,542 routed (fill and taps left out) | synthesis of run top-06-route, run top-07-grid |
-| SLVT at most 28% of cells | tile 3.2%, top 2.5% of the final netlists (fill and taps left out) | `flow/common/cell_report.py` on both `final.v` |
+| SLVT at most 28% of cells | tile 3.2%, top 3.9% of the final netlists (fill and taps left out; top of run top-09-build after its timing ECO) | `flow/common/cell_report.py` on both `final.v` |
 | Tile utilization 58% | 56.4% routed (5,173.2 um2 of cells and taps in 9,177 um2, run tile-10-resize), within the final band of 56 to 60% | floorplan check on the tile's `final.odb` (`scripts/check_floorplan.tcl`), also its pins, layers and 5 chains of 1,371 or 1,372 |
-| Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (run top-07-grid) |
+| Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (run top-09-build after its timing ECO) |
 | Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.082% on VDD_SW, 0.103% on VSS at 8.71 mW (TT, workload). Top: fails; 136.6% on VDD at rows on the edges of the branch channels that no M5 strap reached, and apart from those 1% of VDD nodes over 2.3% and the SRAM `u_sram_0` at 3.2% (run 03). The grid of commit a303a46 on run top-09's tree database, with sign-off's loads at the workload: 10.20 mV (1.46%) on VDD at `u_sram_0`, 10.35 mV (1.48%) on VSS at `u_sram_1`, 8.40 mV (1.20%) on VDD_SW (psm, not sign-off) | tile sign-off run 05; top sign-off run 03 (`runs/signoff-top-03.rst`); `scripts/top_ir.tcl` |
-| Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlist. An earlier version of the check read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
+| Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlist of run top-09-build after its timing ECO. An earlier version of the check read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
 | Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists | `make scan-sim` (runs tile-10-resize and top-07-grid), tile floorplan check |
 | Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (runs tile-10-resize and top-07-grid) |
 | Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists | `make power-sim` (runs tile-10-resize and top-07-grid) |
-| UPF for both domains, read by a tool | read by OpenROAD; the check traces each clamp's enable back to `iso_n`; passes on the top's `final.odb` | `make upf-check`, its test with seven broken copies |
+| UPF for both domains, read by a tool | read by OpenROAD; the check traces each clamp's enable back to `iso_n`; passes on the top's `final.odb` of run top-09-build after its timing ECO | `make upf-check`, its test with seven broken copies |
 | Flat timing of the whole design | fails: setup -125.4 ps in func and tiles_off at SS, hold -189.9 ps in func and tiles_off and -371.9 ps in shift at FF; hold inside each of the eight tiles +1.1 ps, as the tile alone | `make flat-sta` on both levels' final data (runs tile-10-resize and top-07-grid, parasitics of tile sign-off run 05 and top run 03) |
 | Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage at both levels (tile run 05, top run 03) |
 | Mutants 26 of 30, 14 of 20 in control logic | tile 29 and 20, top 26 and 17; every survivor argued equivalent in the bench documents | `signoff --only mutants` at both levels after commit 9850535 (the top's figures equal run 03's) |
@@ -114,28 +114,29 @@ static drop), each seen to fail on a bad input.
 Open, largest first:
 
 - The top is not signed off. Run top-09-build (new clock distribution, grid,
-  scan order and constraints) is routed and streamed, and sign-off's
-  `slack`, `clocks` and `electrical` items have run on it (clocks pass);
-  its timing ECO was still routing when this was written, and no complete
-  sign-off run has judged it. The top's detailed route takes about three
-  hours and a sign-off run about two.
-- Slew: 115 pins over 0.32 ns at SS on run top-09-build before its ECO
-  (worst 0.391 ns); the ECO repairs slew first.
-- The top's static drop has not been judged by sign-off on the new grid.
-  With sign-off's loads at the workload, psm reads 1.46% on VDD, 1.48% on
-  VSS and 1.20% on VDD_SW against 1.6% (`scripts/top_ir.tcl` on run top-09's
-  tree database after the grid ECO). Sign-off counts each SRAM at its Liberty
-  power (3.25 mW) plus the locked `macro_mw` of 4.0 mW, 7.25 mW in all, where
-  the requirements say to count 4 mW per SRAM; this is listed as pending.
-- The top's setup and hold after routing: run top-09-build reads -122.0 ps
-  setup and -55.8 ps hold in func (flow, extracted). The routed clock trunks
-  are up to 55 ps slower than the placement estimate on which the tree was
-  aligned, which parts bay 0 from bay 4 by about 110 ps; the trunks need a
-  fixed layer range and the alignment a second pass at global routing. The
-  timing ECO on the routed database repairs data paths (-122.0 to -15.5 ps
-  setup and +5.0 ps hold before its reroute); its routed result was not in
-  when this was written. The composition and carry logic is still spread
-  across the elbow, the spine and the trunk by the placer.
+  scan order and constraints) is routed, through its timing ECO, and
+  streamed; sign-off run 04 judges it (see Status). Its detailed route takes
+  about three hours, its timing ECO about two and a half, and a sign-off run
+  about two; a sign-off run and an ECO session do not fit in memory together.
+- Setup after routing: -131.9 ps at SS in func after the timing ECO, -122.0 ps
+  before it. Two causes. The routed clock trunks are up to 55 ps slower than
+  the placement estimate on which the tree was aligned, which parts bay 0
+  from bay 4 by about 110 ps; the trunks need a fixed layer range and the
+  alignment a second pass at global routing. And the ECO's setup repair adds
+  buffers whose nets route longer than their estimate in the crowded elbow
+  (`wire26638`: a 500 ps edge at the next gate); the ECO needs a second round
+  on its own extraction, or sizing and Vt swaps only on the setup side. The
+  composition and carry logic is still spread across the elbow, the spine and
+  the trunk by the placer.
+- Slew: 36 pins over 0.32 ns at SS after the ECO in the flow's report, worst
+  0.515 ns, among them nets the ECO added (115 pins, worst 0.391 ns, before
+  it).
+- The top's static drop: psm with sign-off's loads read 1.46% on VDD, 1.48%
+  on VSS and 1.20% on VDD_SW against 1.6% (`scripts/top_ir.tcl` on run
+  top-09's tree database after the grid ECO). Sign-off counts each SRAM at
+  its Liberty power (3.25 mW) plus the locked `macro_mw` of 4.0 mW, 7.25 mW
+  in all, where the requirements say to count 4 mW per SRAM; this is listed
+  as pending.
 - Port skew passes at every corner on run top-09-build, but with 1.1 ps to
   spare at FF, because the tree is aligned at SS only
   (`doc/design_review.rst`, C2).
