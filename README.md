@@ -60,7 +60,7 @@ marker left on the same wire). After it, on the flow's extraction, hold is
 -3.5 ps at FF (TNS -3.7 ps) but setup is -131.9 ps at SS, worse than before:
 the ECO's repair reached -15.5 ps on parasitics that were not the routed
 ones, so it did not fix what routing shows (`runs/top-09-build.rst`, "The
-timing ECO's routed result"). A whole sign-off run on it (run 04) was still running when this was written.
+timing ECO's routed result"). Sign-off run 04 on it (`runs/signoff-top-04.rst`) reads the same setup, -131.9 ps on 293 endpoints, hold -3.5 ps on 2 endpoints, output setup -7.1 ps and 26 slew pins over 0.32 ns at SS, and passes `ir` (1.45%, 1.20% and 1.47% against 1.6%), `drc` (on the 621 windows it draws), `lvs`, `grid`, `power` and `crossings`.
 
 RTL was frozen at commit b1032a9. Three changes followed, each with the
 report that called for it: e7a8846 (the tile's assertions wait for the first
@@ -89,7 +89,7 @@ top's from run top-07-grid (scripts of commit 79cc9b9) and its sign-off run
 | SLVT at most 28% of cells | tile 3.2%, top 3.9% of the final netlists (fill and taps left out; top of run top-09-build after its timing ECO) | `flow/common/cell_report.py` on both `final.v` |
 | Tile utilization 58% | 56.4% routed (5,173.2 um2 of cells and taps in 9,177 um2, run tile-10-resize), within the final band of 56 to 60% | floorplan check on the tile's `final.odb` (`scripts/check_floorplan.tcl`), also its pins, layers and 5 chains of 1,371 or 1,372 |
 | Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (run top-09-build after its timing ECO) |
-| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.082% on VDD_SW, 0.103% on VSS at 8.71 mW (TT, workload). Top: fails; 136.6% on VDD at rows on the edges of the branch channels that no M5 strap reached, and apart from those 1% of VDD nodes over 2.3% and the SRAM `u_sram_0` at 3.2% (run 03). The grid of commit a303a46 on run top-09's tree database, with sign-off's loads at the workload: 10.20 mV (1.46%) on VDD at `u_sram_0`, 10.35 mV (1.48%) on VSS at `u_sram_1`, 8.40 mV (1.20%) on VDD_SW (psm, not sign-off) | tile sign-off run 05; top sign-off run 03 (`runs/signoff-top-03.rst`); `scripts/top_ir.tcl` |
+| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.082% on VDD_SW, 0.103% on VSS at 8.71 mW (TT, workload). Top: 1.45% on VDD, 1.20% on VDD_SW and 1.47% on VSS (10.2, 8.37 and 10.3 mV; every `ir` item passes) on run top-09-build after its timing ECO, with each SRAM counted at 7.25 mW (see Open); run 03 read 136.6% on VDD at rows that no M5 strap reached | tile sign-off run 05; top sign-off run 04 (`runs/signoff-top-04.rst`) |
 | Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlist of run top-09-build after its timing ECO. An earlier version of the check read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
 | Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists | `make scan-sim` (runs tile-10-resize and top-07-grid), tile floorplan check |
 | Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (runs tile-10-resize and top-07-grid) |
@@ -131,12 +131,12 @@ Open, largest first:
 - Slew: 36 pins over 0.32 ns at SS after the ECO in the flow's report, worst
   0.515 ns, among them nets the ECO added (115 pins, worst 0.391 ns, before
   it).
-- The top's static drop: psm with sign-off's loads read 1.46% on VDD, 1.48%
-  on VSS and 1.20% on VDD_SW against 1.6% (`scripts/top_ir.tcl` on run
-  top-09's tree database after the grid ECO). Sign-off counts each SRAM at
-  its Liberty power (3.25 mW) plus the locked `macro_mw` of 4.0 mW, 7.25 mW
-  in all, where the requirements say to count 4 mW per SRAM; this is listed
-  as pending.
+- The top's static drop passes sign-off (run 04: 1.45%, 1.20% and 1.47% on
+  VDD, VDD_SW and VSS against 1.6%). Sign-off counts each SRAM at its
+  Liberty power (3.25 mW) plus the locked `macro_mw` of 4.0 mW, 7.25 mW in
+  all, where the requirements say to count 4 mW per SRAM: the locked limit may
+  misstate the requirement. It is kept as locked; since the drop passes with
+  the larger figure, no pending row stands for it.
 - Port skew passes at every corner on run top-09-build, but with 1.1 ps to
   spare at FF, because the tree is aligned at SS only
   (`doc/design_review.rst`, C2).
