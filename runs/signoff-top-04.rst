@@ -8,10 +8,12 @@ run tile-10-resize merged), with the tile views of run tile-10-resize in
 ``build/views``. Scripts, configuration and ``signoff/pending`` of commit
 0ac868a. The run ran alone on the machine
 after the ECO (a run beside an ECO session had run out of memory,
-``runs/top-09-build.rst``).
+``runs/top-09-build.rst``). It ended after 7,365 s with every check
+reported; its 19 figures are in ``runs/signoff.csv``. The full log is in the
+build folder and not committed.
 
-Checks as they reported
------------------------
+Checks
+------
 
 .. code-block:: text
 
@@ -40,6 +42,16 @@ Checks as they reported
    OPEN  slack        48 of 54 items passed, 5830 s
    PASS  corners      14 of 14 items passed, 5830 s
    PASS  drc          3 of 3 items passed, 6326 s
+   FAIL  clocks       23 of 24 items passed, 6930 s
+   PASS  exceptions   3 of 3 items passed, 6930 s
+   PASS  constrained  26 of 26 items passed, 6930 s
+   PASS  sdc          30 of 30 items passed, 6931 s
+   FAIL  routing      5 of 6 items passed, 7365 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL kuching_dre (not signed off): 24 passed; failed: routing, ir, clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 What changed against run 03
 ---------------------------
@@ -62,3 +74,19 @@ What changed against run 03
   passes now).
 * Slew: 26 pins over 0.32 ns at SS, 11 at TT, 17 at FF, worst
   ``_46676_/A2`` at 0.515 ns (run 03: 53 pins, worst 0.565 ns).
+* ``clocks`` fails one item: port skew of ``clk`` at FF is 46.9 ps against
+  44.4 ps on 1 of 247 port registers, tile 2's ``iso_n_tile`` register at
+  395.1 ps against a mean of 348.2 ps. Before the ECO it read 43.3 ps, with
+  1.1 ps to spare; the tree is aligned at SS only, as the review's row C2
+  expected. SS and TT pass. A pending row now stands for it.
+* ``routing`` fails one item: one M4 spacing marker, ``net14720`` against
+  the notch's obstruction, which the first route left after 57 passes and the
+  ECO's reroute of that net from scratch left again. A pending row now
+  stands for it.
+* ``levels`` passes: the tile's sign-off run 05 ends in ``SIGNOFF PASS``.
+* ``lvs``, ``grid``, ``power``, ``crossings``, ``exceptions``,
+  ``constrained``, ``sdc``, ``mutants`` and ``gatesim`` pass, as in run 03.
+
+Verdict: ``SIGNOFF FAIL kuching_dre (not signed off)``, 24 checks passed;
+failed ``routing``, ``ir`` (its pending row only) and ``clocks``; open
+``slack`` and ``electrical``.

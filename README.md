@@ -26,8 +26,10 @@ current `final.gds`.
 `SIGNOFF PASS` at every level is a sign-off of the design. The tile's whole
 run 05 (`runs/signoff-tile-04.rst`, tile of run tile-10-resize, scripts of
 commit 58562a7) ends in `SIGNOFF PASS dre_tile: 26 passed`. The top's last
-whole run (`runs/signoff-top-03.rst`, run top-07-grid) ends in
-`SIGNOFF FAIL`; the design as a whole is therefore not signed off.
+whole run 04 (`runs/signoff-top-04.rst`, run top-09-build after its timing
+ECO) ends in `SIGNOFF FAIL kuching_dre (not signed off): 24 passed; failed:
+routing, ir, clocks; open: slack, electrical`; the design as a whole is
+therefore not signed off.
 
 The top is being rebuilt from its floorplan (run top-09-build, from commit
 95fa0d4 on the tile views of run tile-10-resize) with the changes that
@@ -60,7 +62,7 @@ marker left on the same wire). After it, on the flow's extraction, hold is
 -3.5 ps at FF (TNS -3.7 ps) but setup is -131.9 ps at SS, worse than before:
 the ECO's repair reached -15.5 ps on parasitics that were not the routed
 ones, so it did not fix what routing shows (`runs/top-09-build.rst`, "The
-timing ECO's routed result"). Sign-off run 04 on it (`runs/signoff-top-04.rst`) reads the same setup, -131.9 ps on 293 endpoints, hold -3.5 ps on 2 endpoints, output setup -7.1 ps and 26 slew pins over 0.32 ns at SS, and passes `ir` (1.45%, 1.20% and 1.47% against 1.6%), `drc` (on the 621 windows it draws), `lvs`, `grid`, `power` and `crossings`.
+timing ECO's routed result"). Sign-off run 04 on it (`runs/signoff-top-04.rst`) reads the same setup, -131.9 ps on 293 endpoints, hold -3.5 ps on 2 endpoints, output setup -7.1 ps and 26 slew pins over 0.32 ns at SS; port skew at FF is 46.9 ps against 44.4 ps on one port register (43.3 ps before the ECO), and the router's one marker fails `routing`. It passes the static drop (1.45%, 1.20% and 1.47% against 1.6%; the `ir` check fails only on its pending row, now removed), `drc` (on the 621 windows it draws), `levels`, `lvs`, `grid`, `power` and `crossings`.
 
 RTL was frozen at commit b1032a9. Three changes followed, each with the
 report that called for it: e7a8846 (the tile's assertions wait for the first
@@ -72,14 +74,15 @@ round. Any further RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
 The tile's figures come from run tile-10-resize and its sign-off run 05; the
-top's from run top-07-grid (scripts of commit 79cc9b9) and its sign-off run
-03, all recorded in `runs/signoff.csv`. Each run has a record in `runs/`.
+top's from run top-09-build after its timing ECO and its sign-off run 04
+(scripts of commit 0ac868a), or from run top-07-grid and its sign-off run 03
+where the row says so; sign-off figures are recorded in `runs/signoff.csv`. Each run has a record in `runs/`.
 
 | Target (specification) | Measured | Where it comes from |
 |---|---|---|
 | Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile: setup +12.2 ps in func at SS, routed and extracted. Top: -125.4 ps in func at SS on 537 endpoints (run 03); -122.0 ps on 420 endpoints on run top-09-build before its timing ECO; -131.9 ps after it (flow's extraction) | tile sign-off run 05 (run tile-10-resize); top sign-off run 03 (run top-07-grid); `signoff --only slack,clocks,electrical` on run top-09-build (`runs/top-09-build.rst`) |
 | Hold at FF, 8 ps uncertainty | Tile: +1.08 ps. Top: -189.9 ps in func on 1,105 endpoints and -611.9 ps at SS in shift (run 03); -55.8 ps on 780 endpoints, and -43.0 ps at SS in shift, on run top-09-build before its timing ECO; -3.5 ps after it (flow's extraction) | tile sign-off run 05; top sign-off run 03; `signoff --only slack,clocks,electrical` on run top-09-build |
-| Clock: port registers within 5% of the period of the mean arrival, clock pin slew 60 ps at TT | Top: port skew 35.7, 40.2 and 43.3 ps at SS, TT and FF, clock pin slew 48.2 ps, every item of `clocks` passes (run 03: 149.9 ps and 212.7 ps) | `signoff --only slack,clocks,electrical` on run top-09-build |
+| Clock: port registers within 5% of the period of the mean arrival, clock pin slew 60 ps at TT | Top: port skew 35.7, 40.2 and 43.3 ps at SS, TT and FF, clock pin slew 48.2 ps, every item of `clocks` passes, on run top-09-build before its timing ECO; after it, FF reads 46.9 ps on one port register (run 03: 149.9 ps and 212.7 ps) | `signoff --only slack,clocks,electrical` on run top-09-build; sign-off run 04 |
 | Modes func, tiles_off, shift | Both levels timed by sign-off in every mode on extracted parasitics | as above |
 | Eight bytes per cycle (`bytes_per_kcycle` 8000) | 8000 | testbench run `workload`, sign-off bench check at both levels |
 | One idle cycle after each 288-byte row | 7784 of 7784 offered (`gap_bytes_per_kcycle`) | testbench run `rate_gap` |
@@ -91,9 +94,9 @@ top's from run top-07-grid (scripts of commit 79cc9b9) and its sign-off run
 | Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (run top-09-build after its timing ECO) |
 | Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.082% on VDD_SW, 0.103% on VSS at 8.71 mW (TT, workload). Top: 1.45% on VDD, 1.20% on VDD_SW and 1.47% on VSS (10.2, 8.37 and 10.3 mV; every `ir` item passes) on run top-09-build after its timing ECO, with each SRAM counted at 7.25 mW (see Open); run 03 read 136.6% on VDD at rows that no M5 strap reached | tile sign-off run 05; top sign-off run 04 (`runs/signoff-top-04.rst`) |
 | Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlist of run top-09-build after its timing ECO. An earlier version of the check read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
-| Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists | `make scan-sim` (runs tile-10-resize and top-07-grid), tile floorplan check |
-| Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (runs tile-10-resize and top-07-grid) |
-| Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists | `make power-sim` (runs tile-10-resize and top-07-grid) |
+| Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists | `make scan-sim` (runs tile-10-resize and top-09-build after its timing ECO), tile floorplan check |
+| Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (runs tile-10-resize and top-09-build after its timing ECO) |
+| Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists | `make power-sim` (runs tile-10-resize and top-09-build after its timing ECO) |
 | UPF for both domains, read by a tool | read by OpenROAD; the check traces each clamp's enable back to `iso_n`; passes on the top's `final.odb` of run top-09-build after its timing ECO | `make upf-check`, its test with seven broken copies |
 | Flat timing of the whole design | fails: setup -125.4 ps in func and tiles_off at SS, hold -189.9 ps in func and tiles_off and -371.9 ps in shift at FF; hold inside each of the eight tiles +1.1 ps, as the tile alone | `make flat-sta` on both levels' final data (runs tile-10-resize and top-07-grid, parasitics of tile sign-off run 05 and top run 03) |
 | Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage at both levels (tile run 05, top run 03) |
@@ -128,19 +131,25 @@ Open, largest first:
   on its own extraction, or sizing and Vt swaps only on the setup side. The
   composition and carry logic is still spread across the elbow, the spine and
   the trunk by the placer.
-- Slew: 36 pins over 0.32 ns at SS after the ECO in the flow's report, worst
-  0.515 ns, among them nets the ECO added (115 pins, worst 0.391 ns, before
-  it).
+- Slew: 26 pins over 0.32 ns at SS after the ECO (sign-off run 04; 36 in the
+  flow's report), worst 0.515 ns, among them nets the ECO added (115 pins,
+  worst 0.391 ns, before it).
+- Flat timing (`make flat-sta`) has not been run on the ECO's data; its
+  pending row still quotes run top-07-grid.
 - The top's static drop passes sign-off (run 04: 1.45%, 1.20% and 1.47% on
   VDD, VDD_SW and VSS against 1.6%). Sign-off counts each SRAM at its
   Liberty power (3.25 mW) plus the locked `macro_mw` of 4.0 mW, 7.25 mW in
   all, where the requirements say to count 4 mW per SRAM: the locked limit may
   misstate the requirement. It is kept as locked; since the drop passes with
   the larger figure, no pending row stands for it.
-- Port skew passes at every corner on run top-09-build, but with 1.1 ps to
-  spare at FF, because the tree is aligned at SS only
+- Port skew at FF: 46.9 ps against 44.4 ps on one port register after the
+  ECO (43.3 ps before it), because the tree is aligned at SS only
   (`doc/design_review.rst`, C2).
-- The top's DRC on a GDS with the final tile merged has not run to the end.
+- Routing: one M4 spacing marker on `net14720` against the notch's
+  obstruction, left by the first route and by the ECO's reroute.
+- The top's DRC ran to the end on a GDS with the final tile merged (run 04)
+  and passes on the 621 of 3,102 windows that sign-off draws; the others
+  were not checked.
 - The tile's hold margin is 1.08 ps at FF (flat timing reads +1.1 ps inside
   each of the eight copies): any change to the tile or its views may break it.
 - Buffering with the output stalled is 194 beats, set by the 64-entry decision
