@@ -204,3 +204,11 @@ Overflow is from global routing.
      - 84 congested gcells, 90 overflow; 1 router marker left
      - not run
      - 50,920 cells without fill and taps
+   * - top-09-build, timing ECO (sign-off in signoff-top-04)
+     - Slew, setup and hold repair on the routed database, 2,967 nets routed again, GDS
+     - -131.9 ps (sign-off, func, SS)
+     - -21.16 ns (sign-off, func, SS)
+     - -3.5 ps (sign-off, FF)
+     - 1 router marker left (the same)
+     - DRC items pass on 621 sampled windows; LVS passes
+     - 53,467 cells without fill and taps
