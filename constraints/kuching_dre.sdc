@@ -83,6 +83,12 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set reg_outside [at_mean_arrival reg_clk]
+# Flat timing of both levels (scripts/flat_sta.tcl) names the reference pins that sign-off chose for the top alone: in
+# the flat netlist the mean would count the tiles' registers, which the top alone leaves out as macro pins.
+if {[info exists ::flat_port_references]} {
+  set core_outside [list -clock [get_clocks clk] -reference_pin [get_pins [dict get $::flat_port_references clk]]]
+  set reg_outside [list -clock [get_clocks reg_clk] -reference_pin [get_pins [dict get $::flat_port_references reg_clk]]]
+}
 
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid s_axis_tready pwr_off_ack pwr_tiles_ready}]

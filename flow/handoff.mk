@@ -27,7 +27,7 @@ handoff-inputs:
 	  $(HANDOFF_CLAMPS) $(POWER_BUILD)/power_rtl/sim.log $(POWER_BUILD)/power_netlist/sim.log; do \
 	  test -f $$file || { echo "handoff: missing $$file"; missing=1; }; \
 	done; test $$missing -eq 0
-	@test "$$(cut -d' ' -f1 $(VIEWS)/source.md5)" = "$$(md5sum < $(TILE_BUILD)/final.odb | cut -d' ' -f1)" || \
+	@test "$$(head -1 $(VIEWS)/source.md5 | cut -d' ' -f1)" = "$$(md5sum < $(TILE_BUILD)/final.odb | cut -d' ' -f1)" || \
 	  { echo "handoff: $(VIEWS) was not written from $(TILE_BUILD)/final.odb (make tile-views, or VIEWS=...)"; exit 1; }
 	@for pair in $(TILE_BUILD)/final.gds:$(TILE_BUILD)/final.def $(TOP_BUILD)/final.gds:$(TOP_BUILD)/final.def \
 	  $(TOP_BUILD)/final.gds:$(TILE_BUILD)/final.gds; do \

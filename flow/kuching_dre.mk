@@ -6,6 +6,7 @@ TOP_BUILD ?= build/kuching_dre
 TOP_THREADS ?= 6
 VIEWS ?= build/views
 TILE_DB ?= $(TILE_BUILD)/final.odb
+TILE_SPEF ?= $(TILE_BUILD)/final.spef
 TOP_PACKAGE ?= rtl/dre_pkg.sv
 # modules that synthesis keeps whole until mapping, so that equal registers in their copies are not merged
 TOP_KEEP_MODULES ?= dre_spine dre_clamp dre_tile_reset
@@ -23,20 +24,21 @@ TILE_VIEW_FILES = $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_ti
 K := $(TOP_BUILD)
 TOP_ENV = BUILD_DIR=$(K) VIEWS_DIR=$(VIEWS) THREADS=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-final top-signoff top-early tile-views signoff
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-eco2 top-final top-signoff top-early tile-views signoff
 
 # tile views from the tile's placed or routed database
 # Only this target writes them, so a tile run in progress never starts a view run from the top's targets.
 tile-views:
 	@mkdir -p $(VIEWS)/logs
 	@test -f $(TILE_DB) || { echo "tile-views: no tile database $(TILE_DB)"; exit 1; }
+	@test -f $(TILE_SPEF) || { echo "tile-views: no tile extraction $(TILE_SPEF)"; exit 1; }
 	@echo "== tile views from $(TILE_DB)"
 	@for view in lef ss tt ff; do \
 	  echo "-- $$view"; \
-	  TILE_DB=$(TILE_DB) VIEWS_DIR=$(VIEWS) TILE_VIEW=$$view THREADS=$(TOP_THREADS) TILE_OPEN_LAYERS="$(TILE_OPEN_LAYERS)" \
+	  TILE_DB=$(TILE_DB) TILE_SPEF=$(TILE_SPEF) VIEWS_DIR=$(VIEWS) TILE_VIEW=$$view THREADS=$(TOP_THREADS) TILE_OPEN_LAYERS="$(TILE_OPEN_LAYERS)" \
 	    $(TIMED) $(TOP_OPENROAD) -log $(VIEWS)/logs/tile_view_$$view.log flow/top/tile_views.tcl || exit 1; \
 	done
-	@md5sum $(TILE_DB) > $(VIEWS)/source.md5
+	@md5sum $(TILE_DB) $(TILE_SPEF) > $(VIEWS)/source.md5
 
 # synthesis, tiles from a port-only stub and SRAMs from their Liberty
 $(K)/1_synth.md5: FORCE
@@ -144,6 +146,20 @@ $(K)/6_eco.odb: $(K)/6_eco.md5
 	  echo "top ECO: attempt $$attempt stopped on a pin without access, named in 6_eco_access.txt"; \
 	done; echo "top ECO: five attempts stopped on pins without access"; exit 1
 
+# a second timing ECO round on the first round's database and extraction
+# Sizing and Vt swaps on the setup side, drivers sized up for slew, hold buffers, and named edits (eco.tcl, round 2).
+$(K)/6_eco2.md5: FORCE $(K)/6_eco.odb
+	$(call stamp,$(K)/6_eco.odb $(K)/6_eco.spef $(K)/reports/6_eco_drc.rpt $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl,$(ASAP7_VTS))
+
+$(K)/6_eco2.odb: $(K)/6_eco2.md5
+	@echo "== top ECO, round 2"
+	@find $(K)/6_eco2_access.txt ! -newer $(K)/6_eco2.md5 -delete 2>/dev/null || true
+	@for attempt in 1 2 3 4 5; do \
+	  $(TOP_ENV) ECO_ROUND=2 $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_eco2_$$attempt.log flow/top/eco.tcl; status=$$?; \
+	  test $$status -eq 3 || exit $$status; \
+	  echo "top ECO round 2: attempt $$attempt stopped on a pin without access, named in 6_eco2_access.txt"; \
+	done; echo "top ECO round 2: five attempts stopped on pins without access"; exit 1
+
 # extracted timing, netlist and DEF, from the timing ECO's database, or the grid ECO's with TOP_FINAL_FROM = 6_grid
 # On run top-09-build the timing ECO took hold from -55.8 to -3.5 ps and setup from -122.0 to -131.9 ps (its new
 # buffers' nets routed longer than estimated); its database is the one that sign-off run 04 judged.
@@ -176,6 +192,7 @@ top-groute: $(K)/6_groute.odb
 top-route: $(K)/6_route.odb
 top-grid: $(K)/6_grid.odb
 top-eco: $(K)/6_eco.odb
+top-eco2: $(K)/6_eco2.odb
 top-final: $(K)/final.gds $(K)/reports/final.png
 
 # sign-off of the whole top, every check, after the tile's

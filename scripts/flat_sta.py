@@ -120,6 +120,29 @@ def table(rows):
     return ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
 
 
+def port_references(folder, mode, corner):
+    """The reference pin of each clock's port delays in the top's own sign-off run, from its effective SDC.
+
+    In the flat netlist the SDC's mean clock arrival would count the tiles' registers too, which the top alone leaves out
+    as macro pins, and the port budgets would move with the tiles' latency. The flat session takes the pins that
+    sign-off chose instead."""
+    path = folder / "timing" / mode / corner / "effective.sdc"
+    if not path.is_file():
+        raise ValueError(f"no effective SDC {path} from the top's sign-off run")
+    found = {}
+    pattern = re.compile(r"-clock \[get_clocks \{(\S+?)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]")
+    for line in path.read_text().splitlines():
+        match = pattern.search(line)
+        if match:
+            found.setdefault(match.group(1), set()).add(match.group(2))
+    if not found:
+        raise ValueError(f"{path} names no reference pin")
+    for clock, pins in found.items():
+        if len(pins) != 1:
+            raise ValueError(f"{path} gives clock {clock} {len(pins)} reference pins: {sorted(pins)[:3]}")
+    return {clock: pins.pop() for clock, pins in found.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flat timing of kuching_dre with every tile from its own netlist and SPEF")
     parser.add_argument("--tile", type=Path, required=True, help="the tile's sign-off output folder")
@@ -172,7 +195,16 @@ def main():
                       FLAT_TILE_NETLIST=str(tile_files["netlist"].resolve()))
         for mode in modes:
             for corner in corners:
+                try:
+                    references = port_references(args.top, mode, corner)
+                except ValueError as error:
+                    failures.append({"kind": "reference", "session": f"{mode}_{corner}", "mode": mode, "corner": corner,
+                                     "text": str(error)})
+                    say(f"port references {mode} {corner}: {error}")
+                    continue
+                say(f"port references {mode} {corner}: " + ", ".join(f"{clock} {pin}" for clock, pin in sorted(references.items())))
                 env = dict(common, FLAT_DESIGN="kuching_dre", FLAT_MODE=mode, FLAT_CORNER=corner,
+                           FLAT_PORT_REFERENCES=" ".join(f"{clock} {pin}" for clock, pin in sorted(references.items())),
                            FLAT_SDC=str(args.sdc.resolve()), FLAT_TOP_NETLIST=str(top_files["netlist"].resolve()),
                            FLAT_TOP_SPEF=str(top_files[corner].resolve()), FLAT_TILE_SPEF=str(tile_files[corner].resolve()))
                 sessions.append({"name": f"{mode}_{corner}", "design": "kuching_dre", "mode": mode, "corner": corner, "env": env})

@@ -196,6 +196,12 @@ proc run {} {
   # constrain as sign-off does, refusing any warning
   phase constraints
   set ::clock_tree_built 1
+  # the port budgets' reference pins of the top's own sign-off run (the SDC reads them in flat timing only)
+  if {$design eq "kuching_dre"} {
+    if {![info exists ::env(FLAT_PORT_REFERENCES)]} { error "no FLAT_PORT_REFERENCES for the top" }
+    set ::flat_port_references [dict create {*}$::env(FLAT_PORT_REFERENCES)]
+    result port_references $::flat_port_references
+  }
   set ::SIGNOFF_MODE $mode
   set ::env(SIGNOFF_MODE) $mode
   set text [said {

@@ -20,7 +20,11 @@ def say(text):
 
 def link_level(source, target, skip=()):
     """A level folder of links to the source's files, less those named in skip."""
-    for relative in ("layout/final.v", "parasitics/SS.spef", "parasitics/FF.spef"):
+    # the effective SDCs give the flat run the top's port reference pins; a tile's folder has them too
+    effective = [f"timing/{mode}/{corner}/effective.sdc" for mode in ("func", "tiles_off", "shift") for corner in ("SS", "FF")]
+    for relative in ("layout/final.v", "parasitics/SS.spef", "parasitics/FF.spef", *effective):
+        if relative.startswith("timing/") and not (source / relative).is_file():
+            continue
         path = target / relative
         path.parent.mkdir(parents=True, exist_ok=True)
         path.unlink(missing_ok=True)

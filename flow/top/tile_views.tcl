@@ -131,18 +131,28 @@ set loads [llength [[[$block findBTerm clk] getNet] getITerms]]
 set tree_built [expr {$loads <= 8}]
 if {$tree_built} { set_propagated_clock [all_clocks] }
 set_clock_latency -source 0 [all_clocks]
+
+# the edge that the top's clock gate gives the tile's clock pin
+# The gate (ICGx1) drives the pin and the tile's first clock wires: flat timing of sign-off run 04's data read a 115.9 ps
+# edge at u_tile_3's pin at SS and 53.8 ps at u_tile_1's at FF. TT is not timed flat; its figure lies halfway between.
+# An edge, unlike a driving cell, adds no delay of its own to the model's arcs.
+set clock_edges {SS 115.9 TT 84.9 FF 53.8}
+set_input_transition [dict get $clock_edges $corner] [get_ports clk]
 puts "tile_views: clk port drives $loads pins, clock [expr {$tree_built ? "propagated" : "ideal"}]"
 
-# take parasitics from wires where the tile is routed
+# take parasitics from the routed tile's extraction, the file that the tile's sign-off reads
+# Extracted in this session instead (extract_parasitics after define_process_corner), the FF view read the registers'
+# mean clock arrival as 128.2 ps where the tile's final SPEF gives 166.6 ps, and its hold constraints 20 to 30 ps short:
+# flat timing of sign-off run 04's data then found -27.7 ps of hold into u_tile_1 that the top alone read as +15.8 ps.
 source $kit/setRC.tcl
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-  puts "tile_views: parasitics extracted from the routed tile"
+  if {![info exists ::env(TILE_SPEF)] || ![file exists $::env(TILE_SPEF)]} { error "tile_views: a routed tile needs TILE_SPEF" }
+  read_spef $::env(TILE_SPEF)
+  puts "tile_views: parasitics from $::env(TILE_SPEF)"
 } else {
   estimate_parasitics -placement
   puts "tile_views: parasitics estimated from placement"
