@@ -37,9 +37,22 @@ lib = { slow = "$views/dre_tile_ss.lib", typical = "$views/dre_tile_tt.lib", fas
 
 # Ports that the specification leaves to the implementation
 [[timing.port]]
-name = ["scan_in", "scan_out"]
+name = "scan_in"
 input_pct = [0, 25]              # a quarter of the period outside, in every mode
-output_pct = [0, 25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_pct = [0, 25]             # sampled by the tester in shift, a quarter of the 200 MHz period outside
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func", "tiles_off"]
+output_pct = [0, 0]              # sampled by nothing in the functional modes: the whole core period inside
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

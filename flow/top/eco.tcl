@@ -1,9 +1,19 @@
 # Top timing ECO on the routed database
+# Round 1 (ECO_ROUND unset or 1) reads the grid ECO's database and writes 6_eco; round 2 reads round 1's database and
+# its extraction and writes 6_eco2.
 
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  lassign {6_grid 6_route.spef 6_eco 6_route_drc.rpt} eco_from eco_spef eco_out drc_in
+} elseif {$round == 2} {
+  lassign {6_eco 6_eco.spef 6_eco2 6_eco_drc.rpt} eco_from eco_spef eco_out drc_in
+} else {
+  error "eco: ECO_ROUND $round is neither 1 nor 2"
+}
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/top/clamps.tcl
-open_checkpoint $::env(BUILD_DIR)/6_grid.odb
+open_checkpoint $::env(BUILD_DIR)/$eco_from.odb
 set views $::env(VIEWS_DIR)
 set ram_lib $kit/lib/NLDM/fakeram_256x64.lib
 read_macro_liberty [dict create SS $ram_lib FF $ram_lib]
@@ -17,11 +27,23 @@ set block [ord::get_db_block]
 
 # time on the routed top's extraction, made in a session of its own
 source $::env(FLOW_DIR)/common/extract.tcl
-read_routed_spef $::env(BUILD_DIR)/6_route.spef
+if {$round == 1} {
+  read_routed_spef $::env(BUILD_DIR)/$eco_spef
 
-# estimate the nets that the repairs below change, on the same per-layer rules as the stages before routing
-# Without them repair_design stops (RSZ-0089) before it can size a buffer for a wire.
-set_parasitic_estimates
+  # estimate the nets that the repairs below change, on the same per-layer rules as the stages before routing
+  # Without them repair_design stops (RSZ-0089) before it can size a buffer for a wire.
+  # This sets the wire RC only, and no parasitics source: round 1's repairs then timed every net they changed or made
+  # on wire-load models (EST-0027 in its log), with no wire at all, and read -15.5 ps where the routed result read
+  # -131.9 ps. Round 2 sets the source.
+  set_parasitic_estimates
+} else {
+  # estimate every net from placement, then put the routed extraction over it
+  # The nets that the repairs change are estimated again from placement; the rest keep their extraction. On run
+  # top-09-build's round 1 result, placement estimates alone read -85.0 ps where the extraction reads -131.9 ps.
+  set_parasitic_estimates
+  estimate_parasitics -placement
+  read_routed_spef $::env(BUILD_DIR)/$eco_spef
+}
 proc report_slack {label} {
   foreach mode {func shift} {
     read_constraints $::env(TOP_SDC) $mode
@@ -32,10 +54,203 @@ proc report_slack {label} {
 }
 report_slack "before the ECO"
 
+# round 2: sizing and Vt swaps on the setup side, drivers sized up for slew, and named edits
+# Every edit that keeps a cell's pins on their nets leaves the routed wires and their extraction valid, so that what
+# the repair sees is what sign-off sees; only resized cells that legalization moves lose their wires.
+proc escape_name {name} { return [string map {[ \\[ ] \\]} $name] }
+
+# move one register's clock pin onto another net of its bay's tree
+proc move_clock_pin {register net_name} {
+  set block [ord::get_db_block]
+  set inst [sta::sta_to_db_inst [get_cells [escape_name $register]]]
+  set net [$block findNet $net_name]
+  if {$inst eq "NULL" || $net eq "NULL"} { error "eco: no register $register or net $net_name" }
+  set iterm [$inst findITerm CLK]
+  puts "eco: [$inst getName] CLK from [[$iterm getNet] getName] to $net_name"
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# the next larger cell of the same family and threshold voltage, or "" when there is none that may be used
+proc next_size {cell_name} {
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+f?)_ASAP7_75t_([A-Z]+)$} $cell_name -> family size vt]} { return "" }
+  set area [get_property [lindex [get_lib_cells */$cell_name] 0] area]
+  set best ""; set best_area 0
+  foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {[get_property $lib_cell dont_use]} continue
+    if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $name]} continue
+    set a [get_property $lib_cell area]
+    if {$a > $area && ($best eq "" || $a < $best_area)} { set best $name; set best_area $a }
+  }
+  return $best
+}
+
+# drivers of the nets whose pins are over the slew limit at SS
+proc slew_violator_drivers {} {
+  tee -variable text -quiet {report_check_types -max_slew -violators -corner SS}
+  set drivers {}
+  set pins 0
+  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    incr pins
+    set sta_pin [get_pins -quiet [escape_name $pin]]
+    if {![llength $sta_pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $sta_pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [list $pins [lsort -unique $drivers]]
+}
+
+proc size_for_slew {eco_spef} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [slew_violator_drivers] pins drivers
+    puts "eco: slew pass $pass: $pins pins over the limit at SS, [llength $drivers] drivers"
+    if {!$pins} return
+    set sized 0
+    foreach driver $drivers {
+      set cell [get_cells [escape_name $driver]]
+      set next [next_size [get_name [get_lib_cells -of_objects $cell]]]
+      if {$next eq ""} continue
+      if {[catch {replace_cell $cell $next}]} continue
+      incr sized
+    }
+    puts "eco: slew pass $pass: $sized drivers sized up"
+    if {!$sized} return
+    read_routed_spef $::env(BUILD_DIR)/$eco_spef
+  }
+}
+
+# The resizer's own buffering stops here on RSZ-0074 (no tree from global routes) once the extraction is read, so the
+# nets that sizing cannot bring under the slew limit get their buffers by name.
+set ::eco_buffers 0
+
+# repeat a long net halfway along its path, horizontal first from the driver, for the loads named
+proc repeat_long_net {driver_name load_names cell} {
+  set block [ord::get_db_block]
+  set driver [sta::sta_to_db_inst [get_cells [escape_name $driver_name]]]
+  set far [sta::sta_to_db_inst [get_cells [escape_name [file dirname [lindex $load_names end]]]]]
+  lassign [$driver getLocation] xd yd
+  lassign [$far getLocation] xf yf
+  set dx [expr {abs($xf - $xd)}]; set dy [expr {abs($yf - $yd)}]
+  set half [expr {($dx + $dy) / 2.0}]
+  if {$half <= $dx} {
+    set x [expr {$xd + ($xf > $xd ? $half : -$half)}]; set y $yd
+  } else {
+    set x $xf; set y [expr {$yd + ($yf > $yd ? 1 : -1) * ($half - $dx)}]
+  }
+  set pins [lmap name $load_names { get_pins [escape_name $name] }]
+  set net [get_nets -of_objects [lindex $pins 0]]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  incr ::eco_buffers
+  insert_buffer -net $net -load_pins $pins -buffer_cell $cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco2_buf_$::eco_buffers -net_name eco2_net_$::eco_buffers
+  puts [format "eco: repeater %s on %s at (%.1f, %.1f) um for %s" $cell [get_full_name $net] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $load_names]
+}
+
+# split a net's loads into groups by height, each group below the top one behind a buffer at its centroid
+proc split_loads {driver_name bounds cell} {
+  set block [ord::get_db_block]
+  set driver [get_cells [escape_name $driver_name]]
+  set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+    set group 0
+    foreach bound $bounds { if {$y < $bound} { incr group } }
+    dict lappend groups $group [list $pin {*}[$inst getLocation]]
+  }
+  dict for {group members} $groups {
+    if {$group == 0} continue
+    set sx 0; set sy 0
+    foreach member $members { set sx [expr {$sx + [lindex $member 1]}]; set sy [expr {$sy + [lindex $member 2]}] }
+    set n [llength $members]
+    set x [expr {$sx / $n / double($dbu)}]; set y [expr {$sy / $n / double($dbu)}]
+    incr ::eco_buffers
+    insert_buffer -net $net -load_pins [lmap member $members { lindex $member 0 }] -buffer_cell $cell -location [list $x $y] \
+      -buffer_name eco2_buf_$::eco_buffers -net_name eco2_net_$::eco_buffers
+    puts [format "eco: %s for %d loads of %s at (%.1f, %.1f) um" $cell $n [get_full_name $net] $x $y]
+  }
+}
+
+# estimate every net from placement again and put the extraction back over it
+# A repair after an edit by hand (a clock pin moved) stopped with EST-0104 (inconsistent parasitics state), and the next
+# one aborted in the resizer's journal; with the estimate made again after the edits, it ran.
+proc refresh_parasitics {eco_spef} {
+  estimate_parasitics -placement
+  read_routed_spef $::env(BUILD_DIR)/$eco_spef
+}
+
+proc eco_round2_edits {eco_spef} {
+  # port skew at FF (sign-off run 04: 46.9 ps against 44.4 on tile 6's iso_n_tile register, 47 ps after the mean)
+  # The register stands 35 um from its leaf buffer; on the leaf's parent it is clocked about 20 ps earlier at FF.
+  # Its latest hold path from there (tile_ts_state[13] SI, +17.5 ps) is left to the hold repair below.
+  move_clock_pin {u_spine_v.gen_tile[2].u_clamp.iso_n_tile$_SDFF_PN0_} clknet_3_5_0_clk_local_6_out
+
+  # output setup at SS (sign-off run 04: -7.1 ps, tile 0's iso_n_tile through its clamp to scan_out[9])
+  # Round 1's wire26630 (BUFx2) drives 41.9 fF with a 238 ps edge, and two buffers before it drive 10 and 32 fF.
+  # Sized so, the flow's slack on that port rose from +16.5 to +145.7 ps on the extraction.
+  foreach {inst cell} {wire26630 BUFx12f_ASAP7_75t_SL place12624 BUFx6f_ASAP7_75t_SL place13972 BUFx6f_ASAP7_75t_SL} {
+    replace_cell [get_cells $inst] $cell
+  }
+  refresh_parasitics $eco_spef
+
+  # setup: sizing and Vt swaps only, no new buffer, so that every net keeps its routed wires
+  # On the extraction of round 1's result this took -131.9 ps on 300 endpoints to -22.5 ps on one (an ICG enable whose
+  # net is rerouted below), with a margin of 5 ps; 15 ps leaves room for the resized cells that legalizing moves.
+  repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_passes 10
+  read_routed_spef $::env(BUILD_DIR)/$eco_spef
+  report_slack "after sizing, on the extraction"
+  read_constraints $::env(TOP_SDC) func
+
+  # slew: drivers sized up, then repeaters where the wire itself is too long
+  # After sizing, 40 pins stayed over the limit on round 1's extraction: nets of 90 to 190 um from the horizontal arm's
+  # channel round the elbow's inner corner into the vertical arm's, most of them driven by round 1's wire buffers, and
+  # one BUFx24 with 100 loads (load_slew26633). A probe session of these steps left 3 pins over with the loads in three
+  # groups, all on that BUFx24's top group, which the fourth group takes.
+  size_for_slew $eco_spef
+  foreach {driver loads} {
+    wire26635 {place14536/A}  wire26637 {place14414/A}  wire26638 {_45509_/A2}  wire26640 {_44383_/A2}
+    wire26642 {_47221_/A2}  wire26644 {_46676_/A2}  wire26646 {_45879_/A2}  place13302 {place13301/A}
+    _49199_ {place10967/A}  place11973 {place11972/A}
+  } {
+    repeat_long_net $driver $loads BUFx6f_ASAP7_75t_SL
+  }
+  split_loads load_slew26633 {97 95 91} BUFx16f_ASAP7_75t_L
+  refresh_parasitics $eco_spef
+
+  # setup again, sizing only, over the new buffers
+  repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_passes 10
+  read_routed_spef $::env(BUILD_DIR)/$eco_spef
+  lassign [slew_violator_drivers] pins drivers
+  puts "eco: $pins pins over the slew limit at SS before routing, drivers: $drivers"
+}
+
+# hold with the test controls free, in passes while each gains
+proc repair_hold_passes {} {
+  set before [sta::worst_slack -min]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
+      puts "hold repair stopped: $message"
+      break
+    }
+    set after [sta::worst_slack -min]
+    puts [format "hold repair pass %d: WNS %.1f to %.1f ps" $pass $before $after]
+    if {$after >= 0.0 || $after < $before + 1.0} break
+    set before $after
+  }
+}
+
 # record each net's pins and each cell's place
 # A net whose pins change, or that reaches a cell that moves or changes master, loses its wires and is routed again.
+# In round 2 a change of threshold voltage alone keeps the state: the kit's LVT, RVT and SLVT cells differ only in their
+# implant layers, so the pins and the wires on them stay where they were.
 proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set master [[$inst getMaster] getName]
+  if {$::round == 2} { regsub {_ASAP7_75t_[A-Z]+$} $master "" master }
+  return [list $master [$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
   set pins {}
@@ -51,30 +266,46 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
-# repair slew, capacitance and setup in func, then hold with the test controls free
-# The nets from the tile pins into the clamps stay held, so that no buffer stands ahead of a clamp. Setup goes first so
-# that the hold buffers are placed against the repaired paths.
-global_route -start_incremental -allow_congestion
-read_constraints $::env(TOP_SDC) func
-hold_tile_outputs 1
-repair_design
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -max_passes 5
-read_constraints $::env(TOP_SDC) flow
-unset_case_analysis [get_ports {scan_en test_mode}]
-set before [sta::worst_slack -min]
-for {set pass 1} {$pass <= 4} {incr pass} {
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
-    puts "hold repair stopped: $message"
-    break
+if {$round == 1} {
+  # repair slew, capacitance and setup in func, then hold with the test controls free
+  # The nets from the tile pins into the clamps stay held, so that no buffer stands ahead of a clamp. Setup goes first so
+  # that the hold buffers are placed against the repaired paths.
+  global_route -start_incremental -allow_congestion
+  read_constraints $::env(TOP_SDC) func
+  hold_tile_outputs 1
+  repair_design
+  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -max_passes 5
+  read_constraints $::env(TOP_SDC) flow
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set before [sta::worst_slack -min]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
+      puts "hold repair stopped: $message"
+      break
+    }
+    set after [sta::worst_slack -min]
+    puts [format "hold repair pass %d: WNS %.1f to %.1f ps" $pass $before $after]
+    if {$after >= 0.0 || $after < $before + 1.0} break
+    set before $after
   }
-  set after [sta::worst_slack -min]
-  puts [format "hold repair pass %d: WNS %.1f to %.1f ps" $pass $before $after]
-  if {$after >= 0.0 || $after < $before + 1.0} break
-  set before $after
+  hold_tile_outputs 0
+  restore_clamp_inputs
+  read_constraints $::env(TOP_SDC) func
+
+} else {
+  global_route -start_incremental -allow_congestion
+  read_constraints $::env(TOP_SDC) func
+  hold_tile_outputs 1
+  eco_round2_edits $eco_spef
+  read_constraints $::env(TOP_SDC) flow
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  refresh_parasitics $eco_spef
+  repair_hold_passes
+  hold_tile_outputs 0
+  restore_clamp_inputs
+  read_constraints $::env(TOP_SDC) func
+  report_slack "after round 2's repairs, before routing"
 }
-hold_tile_outputs 0
-restore_clamp_inputs
-read_constraints $::env(TOP_SDC) func
 
 # legalize the new and resized cells only
 set locked {}
@@ -94,7 +325,7 @@ check_placement -verbose
 # Run top-09-build's route ended with one M4 spacing marker, a wire hugging the notch's edge that the router's last
 # passes did not move; routed again from scratch, such a net can take another path.
 set marked {}
-set channel [open $::env(BUILD_DIR)/reports/6_route_drc.rpt]
+set channel [open $::env(BUILD_DIR)/reports/$drc_in]
 foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
   if {[string match net:* $name]} continue
   if {$name ni $marked} { lappend marked $name }
@@ -102,10 +333,20 @@ foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
 close $channel
 puts "eco: [llength $marked] nets with markers from the detailed route: $marked"
 
+# round 2: nets whose routed wire is far longer than their pins' spread
+# u_axis_in.skid_load joins three clock-gate enables within 17 um and read 9.95 fF of wire in round 1's extraction
+# (a 131 ps edge; the one endpoint that sizing left at -22.5 ps).
+if {$round == 2} {
+  foreach name {u_axis_in.skid_load} {
+    if {[$block findNet $name] eq "NULL"} { error "eco: no net $name" }
+    if {$name ni $marked} { lappend marked $name }
+  }
+}
+
 # and the nets of pins that an earlier attempt's router found without access
 # The router's incremental passes can stop on a pin without an access point (DRT-1231) on a net that kept its wires,
 # as on the tile's resize stage. Such a net's wires come off too, and the stage runs again in a new session.
-set access_file $::env(BUILD_DIR)/6_eco_access.txt
+set access_file $::env(BUILD_DIR)/${eco_out}_access.txt
 set access_pins {}
 if {[file exists $access_file]} {
   set channel [open $access_file]; set access_pins [split [string trim [read $channel]] \n]; close $channel
@@ -140,12 +381,30 @@ foreach net [$block getNets] {
 }
 puts "eco: wires taken off $touched nets"
 global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_out}_congestion.rpt
+
+# round 2: a keep-off strip on M4 along the notch's left edge while the router works
+# Run top-09-build's route and round 1 both left one M4 marker there: a wire end 61 nm from the notch's obstruction
+# (net14720, at x 155.459 um), where the router's 57 passes did not move it. The strip, 0.12 um wide, keeps M4 wire
+# ends off that edge; it is taken away before the database is written, so the notch stays as the floorplan drew it.
+set keepoff {}
+if {$round == 2} {
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set die [$block getDieArea]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m4} continue
+    if {[$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} continue
+    set keepoff [odb::dbObstruction_create $block $m4 [expr {[$box xMin] - 120}] [$box yMin] [$box xMin] [$box yMax]]
+    puts "eco: M4 keep-off strip at x [expr {[$box xMin] - 120}] to [$box xMin], y [$box yMin] to [$box yMax]"
+  }
+  if {$keepoff eq ""} { error "eco: no notch obstruction on M4 found" }
+}
 
 # route the touched nets in detail
 # A stop on a pin without access names the pin in the access file, and ends the session with code 3.
-set log $reports/6_eco_route.log
-if {[catch { tee -file $log [list detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1] } message]} {
+set log $reports/${eco_out}_route.log
+if {[catch { tee -file $log [list detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1] } message]} {
   set channel [open $log]; set text [read $channel]; close $channel
   if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
     error "eco: detailed routing stopped: $message"
@@ -156,10 +415,11 @@ if {[catch { tee -file $log [list detailed_route -output_drc $reports/6_eco_drc.
   exit 3
 }
 puts "detailed route: [detailed_route_num_drvs] violations"
+if {$keepoff ne ""} { odb::dbObstruction_destroy $keepoff }
 
 check_supplies
-write_db $::env(BUILD_DIR)/6_eco.odb
+write_db $::env(BUILD_DIR)/$eco_out.odb
 
 # time the result on a fresh extraction, once the database is written
-extract_routed $::env(BUILD_DIR)/6_eco.spef
+extract_routed $::env(BUILD_DIR)/$eco_out.spef
 report_slack "after the ECO"
