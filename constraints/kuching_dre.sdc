@@ -117,8 +117,8 @@ if {$mode eq "shift"} {
 }
 
 # scan ports, a quarter of the period outside
-# They matter only in shift mode, but are timed in every mode so that none leaves them unconstrained; scan_out has no
-# outside budget in the functional modes (below).
+# They matter only in shift mode, but are timed in every mode so that none leaves them unconstrained; scan_out has a
+# smaller outside budget in the functional modes (below).
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] $scan_inputs
@@ -136,9 +136,9 @@ if {$mode eq "shift"} {
 }
 set core_scan_outputs [lmap port $scan_outputs { if {$port in $reg_scan_outputs} continue; set port }]
 # The tester samples scan_out only in shift, against the 200 MHz shift clock, with a quarter of its period outside. In
-# the functional modes nothing outside samples it: it keeps a check against the core clock, with the whole period inside.
+# the functional modes nothing outside samples it: it keeps a check against the core clock with a nominal 5% outside.
 # (A quarter of 888 ps outside there left 135 ps of setup on tile 3's chain end, which crosses the horizontal arm.)
-set scan_out_budget [expr {$mode eq "shift" ? 0.25 * $core_period : 0}]
+set scan_out_budget [expr {($mode eq "shift" ? 0.25 : 0.05) * $core_period}]
 set_output_delay {*}$core_outside -max $scan_out_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 if {[llength $reg_scan_outputs]} {

@@ -338,3 +338,46 @@ complete sign-off run of the top.
      - Low
      - One figure to be used in both (Power grid section).
      - Documentation
+
+Faults found by the project's own checks
+----------------------------------------
+
+These were found after the reviews above, by the project's own checks and
+probe sessions, not by a reviewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fault and failing case
+     - Severity
+     - Fix
+     - Run that covers it
+   * - F1
+     - The tile's timing views were written on an extraction made in the view
+       session, which left the tile's wires out of its timing: the registers'
+       mean clock arrival read 202.9 ps at SS and 118.3 ps at FF, where the
+       tile's final SPEF gives 288.0 and 166.6 ps. Hold into the tiles read
+       +15.8 ps at the top alone and -27.7 ps in flat timing
+       (``u_tile_1/ts_state[2]``, sign-off run 04's data).
+     - High
+     - The views read the tile's final SPEF and the edge that the top's
+       clock gate gives the tile's pin (``flow/top/tile_views.tcl``). The
+       top's tree of run top-09-build was aligned on the old figure and was
+       not rebuilt.
+     - Flat timing (``make flat-sta``) after run top-10-eco2
+   * - F2
+     - In the flat netlist the SDC's mean clock arrival counted the tiles'
+       registers, so flat timing moved every port budget by about 120 ps and
+       read setup -168.1 ps on a stream input that the top alone passes.
+     - Medium
+     - Flat timing takes the reference pins of the top's own sign-off run.
+     - Flat timing after run top-10-eco2
+   * - F3
+     - The first timing ECO timed the nets it changed or added on wire-load
+       models (EST-0027): it read -15.5 ps before its reroute and -131.9 ps
+       after.
+     - High
+     - Round 2 estimates every net from placement under the extraction, and
+       repairs setup by sizing and Vt swaps only.
+     - Run top-10-eco2

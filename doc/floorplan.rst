@@ -917,6 +917,18 @@ Budget
 
 A tile's registers see the clock 202.9 ps after the tile's ``clk`` pin at SS
 (the mean register arrival of the routed tile, ``dre_tile_latency_ss.txt``).
+
+.. note::
+
+   The 202.9 ps was measured in the view session on an extraction made there,
+   which left the tile's wires out of its timing. On the tile's final SPEF,
+   with the 115.9 ps edge that the top's clock gate gives the pin at SS, the
+   figure is 288.0 ps (211.6 ps at TT, 166.6 ps at FF; run top-10-eco2). The
+   tree of run top-09-build was aligned on 202.9 ps, so its tiles' registers
+   are clocked about 85 ps after the top's at SS; timing on the corrected
+   views and flat timing show what that costs. The tree stage reads the file,
+   so a rebuild aligns on the new figure; run top-09-build's tree was not
+   rebuilt.
 Each tile pin must therefore lead the top's registers by that much, and the
 top's insertion delay L, the mean arrival of its registers at SS, is set by
 the later of two things:

@@ -459,7 +459,10 @@ tile-10-resize). The top's clock tree is being rebuilt, so take the figures
 of a new database from ``kuching_dre_clocks.csv``. The tile's figure assumes
 a ``BUFx2_ASAP7_75t_R`` driving its ``clk`` pin, as its constraints do. The
 latency that the top's clock tree aims at (``dre_tile_latency_ss.txt`` of the
-tile views) is measured without a driver and reads 202.9 ps at SS.
+tile views) is measured on the tile's final SPEF with the 115.9 ps edge that
+the top's clock gate gives the pin, and reads 288.0 ps at SS (run
+top-10-eco2; the views before it read 202.9 ps on an extraction that left the
+tile's wires out, and run top-09-build's tree was aligned on that figure).
 
 .. list-table::
    :header-rows: 1

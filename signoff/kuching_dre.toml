@@ -52,7 +52,7 @@ load_ff = 10
 [[timing.port]]
 name = "scan_out"
 modes = ["func", "tiles_off"]
-output_pct = [0, 0]              # sampled by nothing in the functional modes: the whole core period inside
+output_pct = [0, 5]              # sampled by nothing in the functional modes: a nominal 5% of the core period outside
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
