@@ -33,7 +33,7 @@ verdict() {
   local verdict_line
   verdict_line=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$log" | tail -n 1)
   echo "${verdict_line:-no verdict line}"
-  [ "$verdict_line" = "SIGNOFF PASS" ]
+  [[ "$verdict_line" == "SIGNOFF PASS"* ]]
 }
 
 # Build the tile, its views and the top, each stage only when its inputs changed

@@ -59,12 +59,28 @@ report_slack "before the ECO"
 # the repair sees is what sign-off sees; only resized cells that legalization moves lose their wires.
 proc escape_name {name} { return [string map {[ \\[ ] \\]} $name] }
 
+# Round 2's named edits were written for run top-09-build's database (the names of its cells and nets). A database
+# rebuilt from the floorplan has other names: each edit whose objects are missing says so and is left out, and the
+# generic repairs still run.
+proc named_cells_exist {names} {
+  foreach name $names {
+    if {![llength [get_cells -quiet [escape_name $name]]]} {
+      puts "eco: no cell $name in this database; its named edit is left out"
+      return 0
+    }
+  }
+  return 1
+}
+
 # move one register's clock pin onto another net of its bay's tree
 proc move_clock_pin {register net_name} {
   set block [ord::get_db_block]
+  if {![named_cells_exist [list $register]] || [$block findNet $net_name] eq "NULL"} {
+    puts "eco: $register or $net_name missing; the clock pin stays"
+    return
+  }
   set inst [sta::sta_to_db_inst [get_cells [escape_name $register]]]
   set net [$block findNet $net_name]
-  if {$inst eq "NULL" || $net eq "NULL"} { error "eco: no register $register or net $net_name" }
   set iterm [$inst findITerm CLK]
   puts "eco: [$inst getName] CLK from [[$iterm getNet] getName] to $net_name"
   $iterm disconnect
@@ -128,6 +144,7 @@ set ::eco_buffers 0
 # repeat a long net halfway along its path, horizontal first from the driver, for the loads named
 proc repeat_long_net {driver_name load_names cell} {
   set block [ord::get_db_block]
+  if {![named_cells_exist [list $driver_name {*}[lmap name $load_names { file dirname $name }]]]} return
   set driver [sta::sta_to_db_inst [get_cells [escape_name $driver_name]]]
   set far [sta::sta_to_db_inst [get_cells [escape_name [file dirname [lindex $load_names end]]]]]
   lassign [$driver getLocation] xd yd
@@ -151,6 +168,7 @@ proc repeat_long_net {driver_name load_names cell} {
 # split a net's loads into groups by height, each group below the top one behind a buffer at its centroid
 proc split_loads {driver_name bounds cell} {
   set block [ord::get_db_block]
+  if {![named_cells_exist [list $driver_name]]} return
   set driver [get_cells [escape_name $driver_name]]
   set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -193,7 +211,7 @@ proc eco_round2_edits {eco_spef} {
   # Round 1's wire26630 (BUFx2) drives 41.9 fF with a 238 ps edge, and two buffers before it drive 10 and 32 fF.
   # Sized so, the flow's slack on that port rose from +16.5 to +145.7 ps on the extraction.
   foreach {inst cell} {wire26630 BUFx12f_ASAP7_75t_SL place12624 BUFx6f_ASAP7_75t_SL place13972 BUFx6f_ASAP7_75t_SL} {
-    replace_cell [get_cells $inst] $cell
+    if {[named_cells_exist [list $inst]]} { replace_cell [get_cells $inst] $cell }
   }
   refresh_parasitics $eco_spef
 
@@ -338,7 +356,7 @@ puts "eco: [llength $marked] nets with markers from the detailed route: $marked"
 # (a 131 ps edge; the one endpoint that sizing left at -22.5 ps).
 if {$round == 2} {
   foreach name {u_axis_in.skid_load} {
-    if {[$block findNet $name] eq "NULL"} { error "eco: no net $name" }
+    if {[$block findNet $name] eq "NULL"} { puts "eco: no net $name in this database; it keeps its wires"; continue }
     if {$name ni $marked} { lappend marked $name }
   }
 }
