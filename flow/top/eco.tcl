@@ -141,6 +141,19 @@ proc size_for_slew {eco_spef} {
 # nets that sizing cannot bring under the slew limit get their buffers by name.
 set ::eco_buffers 0
 
+# the notch's lower left corner, from its obstruction on M4
+proc notch_box {} {
+  set block [ord::get_db_block]
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set die [$block getDieArea]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m4} continue
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { return [list [$box xMin] [$box yMin]] }
+  }
+  error "eco: no notch obstruction on M4 found"
+}
+
 # repeat a long net halfway along its path, horizontal first from the driver, for the loads named
 proc repeat_long_net {driver_name load_names cell} {
   set block [ord::get_db_block]
@@ -156,6 +169,10 @@ proc repeat_long_net {driver_name load_names cell} {
   } else {
     set x $xf; set y [expr {$yd + ($yf > $yd ? 1 : -1) * ($half - $dx)}]
   }
+  # keep the repeater 2 um off the notch's left edge: the first run of this round placed one at x 155.1 um, whose M2
+  # wire then ended 13 nm from the notch's obstruction
+  lassign [notch_box] notch_x notch_y
+  if {$y > $notch_y && $x > $notch_x - 2000} { set x [expr {$notch_x - 2000}] }
   set pins [lmap name $load_names { get_pins [escape_name $name] }]
   set net [get_nets -of_objects [lindex $pins 0]]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -247,10 +264,11 @@ proc eco_round2_edits {eco_spef} {
 }
 
 # hold with the test controls free, in passes while each gains
+# The first run of round 2 repaired to +5.0 ps on estimates and read -11.9 ps once routed and extracted; 15 ps covers that.
 proc repair_hold_passes {} {
   set before [sta::worst_slack -min]
   for {set pass 1} {$pass <= 4} {incr pass} {
-    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
+    if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 20} message]} {
       puts "hold repair stopped: $message"
       break
     }
@@ -401,22 +419,21 @@ puts "eco: wires taken off $touched nets"
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_out}_congestion.rpt
 
-# round 2: a keep-off strip on M4 along the notch's left edge while the router works
+# round 2: a keep-off strip on M3 to M7 along the notch's left edge while the router works
 # Run top-09-build's route and round 1 both left one M4 marker there: a wire end 61 nm from the notch's obstruction
-# (net14720, at x 155.459 um), where the router's 57 passes did not move it. The strip, 0.12 um wide, keeps M4 wire
-# ends off that edge; it is taken away before the database is written, so the notch stays as the floorplan drew it.
+# (net14720, at x 155.459 um), where the router's 57 passes did not move it. With a strip on M4 alone, the first run of
+# this round left the same net's marker on M6 instead. The strips, 0.12 um wide, keep wire ends off that edge on every
+# layer above M2 (M2 is left free for the pins of the cells along the edge); they are taken away before the database is
+# written, so the notch stays as the floorplan drew it.
 set keepoff {}
 if {$round == 2} {
-  set m4 [[ord::get_db_tech] findLayer M4]
+  lassign [notch_box] notch_x notch_y
   set die [$block getDieArea]
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] ne $m4} continue
-    if {[$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} continue
-    set keepoff [odb::dbObstruction_create $block $m4 [expr {[$box xMin] - 120}] [$box yMin] [$box xMin] [$box yMax]]
-    puts "eco: M4 keep-off strip at x [expr {[$box xMin] - 120}] to [$box xMin], y [$box yMin] to [$box yMax]"
+  foreach name {M3 M4 M5 M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    lappend keepoff [odb::dbObstruction_create $block $layer [expr {$notch_x - 120}] $notch_y $notch_x [$die yMax]]
   }
-  if {$keepoff eq ""} { error "eco: no notch obstruction on M4 found" }
+  puts "eco: keep-off strips on M3 to M7 at x [expr {$notch_x - 120}] to $notch_x, y $notch_y to [$die yMax]"
 }
 
 # route the touched nets in detail
@@ -433,7 +450,7 @@ if {[catch { tee -file $log [list detailed_route -output_drc $reports/${eco_out}
   exit 3
 }
 puts "detailed route: [detailed_route_num_drvs] violations"
-if {$keepoff ne ""} { odb::dbObstruction_destroy $keepoff }
+foreach strip $keepoff { odb::dbObstruction_destroy $strip }
 
 check_supplies
 write_db $::env(BUILD_DIR)/$eco_out.odb
