@@ -212,3 +212,11 @@ Overflow is from global routing.
      - 1 router marker left (the same)
      - DRC items pass on 621 sampled windows; LVS passes
      - 53,467 cells without fill and taps
+   * - top-10-eco2 (first run; no sign-off)
+     - Second timing ECO round on run top-09-build's round 1, tile views on the tile's SPEF: sizing and Vt swaps, repeaters, hold; routed and extracted, then its database lost (see the record)
+     - -23.0 ps (flow, extracted, func, SS)
+     - -23.6 ps
+     - -11.9 ps (flow, extracted, FF)
+     - 3 router markers at the notch's edge
+     - not run
+     - not measured

@@ -1,0 +1,170 @@
+Top run 10: a second timing ECO round on run top-09-build, and tile views on the tile's extraction
+================================================================================================
+
+This run starts from the database and extraction of run top-09-build's
+timing ECO (round 1, judged by sign-off run 04) and runs a second ECO round
+on it (``make top-eco2``, ``flow/top/eco.tcl`` with ``ECO_ROUND=2``, commit
+3fa3ff0), then the final stage from its database. Before it, three findings
+changed what the round does and what it is judged against.
+
+Why round 1 missed setup
+------------------------
+
+Round 1's log shows, right after it read the extraction, ``[WARNING
+EST-0027] no estimated parasitics. Using wire load models.``: the flow's
+``set_parasitic_estimates`` sets the wire RC only, not a parasitics source,
+so every net that round 1's repairs changed or made was timed with no wire at
+all. That is why round 1 read -15.5 ps before its reroute and -131.9 ps after.
+
+Probe sessions on round 1's database (scratch scripts, not committed) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup, func, SS
+   * - Round 1's extraction (``6_eco.spef``)
+     - -131.9 ps, TNS -21,165.1 ps
+   * - Placement estimates of every net (``estimate_parasitics -placement``)
+     - -85.0 ps
+   * - The extraction read again over the estimates
+     - -131.9 ps (the extraction wins on every net it holds)
+   * - ``repair_timing`` with sizing and Vt swaps only, extraction read again
+       after it
+     - -22.5 ps on 1 endpoint (590 cells resized: 160 up, 429 Vt)
+
+Round 2 therefore estimates every net from placement, reads the extraction
+over it, and repairs setup by sizing and Vt swaps only, so that no routed wire
+changes under a repair. The kit's LVT, RVT and SLVT cells differ only in
+their implant layers (their LEF files differ in nothing else), so a Vt swap
+keeps a net's wires; only resized cells that legalizing moves lose theirs.
+
+Two limits of the tool met on the way, each worked round in the script:
+``repair_timing`` and ``repair_design`` with buffering stop with RSZ-0074
+("Failed to build tree from global routes") once the extraction is read, so
+the slew repeaters are placed by name; and a repair after a clock pin moved by
+hand stopped with EST-0104 (inconsistent parasitics state), after which the
+next repair aborted in the resizer's journal, until the estimates were made
+again after the edit.
+
+The tile's views
+----------------
+
+Flat timing of both levels on sign-off run 04's data (``make flat-sta``, run
+before this ECO) failed: setup -168.1 ps at SS and hold -30.7 ps at FF in
+func. Two causes were found.
+
+* The tile's timing views were written from an extraction made in the view
+  session, which read the tile's registers' mean clock arrival at FF as
+  118.3 ps; the tile's final SPEF, the file that the tile's sign-off reads,
+  gives 166.6 ps. The views' hold constraints were 20 to 30 ps short: hold
+  from ``u_spine_h.tile_ts_state[7]`` into ``u_tile_1/ts_state[2]`` read
+  +15.8 ps at the top alone (sign-off run 04) and -27.7 ps flat. The views
+  now read the tile's final SPEF, with the edge that the top's clock gate
+  gives the tile's clock pin (115.9 ps at SS and 53.8 ps at FF, read in the
+  flat run; TT halfway between, not measured). The registers' mean clock
+  arrival is now 288.0 ps at SS (was 202.9), 211.6 ps at TT (148.9) and
+  166.6 ps at FF (118.3). The top's tree was aligned on 202.9 ps; it was not
+  rebuilt.
+* In the flat netlist the SDC's mean clock arrival counted the tiles'
+  registers too, which the top alone leaves out as macro pins, so every port
+  budget moved by about 120 ps. Flat timing now takes the reference pins that
+  the top's own sign-off run chose (from its effective SDC). Run again on run
+  04's data in func at FF with this change: hold -27.7 ps, TNS -1,693.2 ps
+  (was -30.7 and -2,568.2), the remaining misses being the tile inputs above.
+
+On the new views, round 1's database reads setup -144.7 ps (TNS
+-22,609.9 ps) and hold -32.2 ps (TNS -777.8 ps), worst at ``scan_out[25]``
+(setup) and ``u_tile_5/scan_in[4]`` (hold).
+
+The scan outputs' budget
+------------------------
+
+After sizing on the new views, 12 endpoints stayed over: ``scan_out[25]`` at
+-135.3 ps, ``scan_out[17]`` to ``[24]`` and ``[45]`` from -99.6 to -9.1 ps,
+and the clock gate enable below. They are the tiles' chain ends through the
+clamps to the scan outputs, timed in the functional modes with a quarter of
+the 888 ps period outside; tile 3's crosses the horizontal arm to the inner
+corner (its tile pin clocked at 432.9 ps, 511.4 ps inside the tile). The
+tester samples ``scan_out`` only in shift, at 200 MHz, where the same paths
+pass by more than 2 ns. The SDC now gives ``scan_out`` no outside budget in
+the functional modes (the check against the core clock stays, with the whole
+period inside) and the quarter of the shift period in shift; the sign-off
+configuration's port entries say the same. After that the probe read -22.5 ps
+on one endpoint, ``u_axis_in.u_skid_gate.u_icg_bay_0/ENA``: its net joins
+three clock-gate enables within 17 um and carries 9.95 fF of wire in the
+extraction (a 131 ps edge), and round 2 routes it again.
+
+Round 2
+-------
+
+In order: the port-skew register (tile 6's ``iso_n_tile``, 47 ps after the
+mean at FF in run 04) moved from its leaf to the leaf's parent, about 20 ps
+earlier; three buffers on ``scan_out[9]``'s path sized up (+16.5 to +145.7 ps
+on the extraction); sizing and Vt swaps at a 15 ps margin; drivers of the
+pins over the slew limit sized up in three passes (49 to 40 pins in the
+probe), repeaters halfway along ten long nets (most driven by round 1's wire
+buffers, from the horizontal arm's channel round the elbow's inner corner) and
+the 100 loads of ``load_slew26633`` split into four groups (3 pins left in the
+probe with three groups); sizing again; hold repair in the flow mode (the
+probe: 274 buffers, -32.2 to +5.0 ps); legalizing of new and resized cells
+only; the wires of every net whose pins or cells changed, of the enable net
+above and of the net with run top-09-build's router marker taken off; and
+detailed routing with a 0.12 um M4 keep-off strip along the notch's left edge,
+taken away before the database is written.
+
+First run: routed, then lost
+----------------------------
+
+The first run of round 2 (commit 417c918's script; ``logs/6_eco2_1.log``
+stopped on DRT-1231 at ``u_splice.u_queue.entry_word[155]`` D, and the second
+attempt routed with that pin's net taken off) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before round 2 (round 1's extraction, new views)
+     - Before routing (estimates on the changed nets)
+     - Routed and extracted
+   * - Setup, func, SS
+     - -131.9 ps, TNS -21,155.5 ps
+     - -22.5 ps on one endpoint (the clock gate enable)
+     - -23.0 ps, TNS -23.6 ps
+   * - Hold, FF
+     - -32.2 ps, TNS -777.8 ps
+     - +5.0 ps (277 hold buffers)
+     - -11.9 ps, TNS -11.9 ps
+   * - Pins over the slew limit at SS
+     - 48 (flow's report)
+     - 0
+     - not reported by the stage
+   * - Router markers
+     - 1
+     - \-
+     - 3
+
+767 cells were resized (215 up, 551 Vt), 10 repeaters and 3 load-splitting
+buffers added, and the wires of 277 nets taken off. Detailed routing took
+1 h 56 min at 14 threads (peak 34.3 GB); the stage 8,603 s. The three markers
+lie on the notch's left edge: ``net14720`` now on M6 (x 155.459 um, the M4
+strip had moved it up), and two on M2 of ``eco2_net_229204``, the net of a
+repeater that the script had placed at x 155.1 um, beside the edge.
+
+The session then failed after writing its database and extraction: the
+script had been edited (commit b2c6876) while the session ran, and OpenROAD,
+like a shell, reads its script as it goes, so the lines after the last report
+were read from the new file out of place (``invalid command name "g]"``).
+Make deleted the database of the failed target; its extraction
+(``6_eco2.spef``) remains, but no netlist or database to time it with. The
+figures above are the session's own lines; no sign-off run judged them.
+
+Second run
+----------
+
+Round 2 runs again (commit bcce015) outside make, keeping the access file of
+the first run, with keep-off strips on M3 to M7 along the notch's edge (M2 is
+left to the pins of the cells along it), repeaters kept 2 um off the edge, and
+a hold margin of 15 ps (the first run's hold fell 17 ps from estimate to
+extraction). Its result and the final stage from it go into this record when
+they end; a sign-off run of it is the next step.

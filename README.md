@@ -26,43 +26,49 @@ current `final.gds`.
 `SIGNOFF PASS` at every level is a sign-off of the design. The tile's whole
 run 05 (`runs/signoff-tile-04.rst`, tile of run tile-10-resize, scripts of
 commit 58562a7) ends in `SIGNOFF PASS dre_tile: 26 passed`. The top's last
-whole run 04 (`runs/signoff-top-04.rst`, run top-09-build after its timing
-ECO) ends in `SIGNOFF FAIL kuching_dre (not signed off): 24 passed; failed:
-routing, ir, clocks; open: slack, electrical`; the design as a whole is
-therefore not signed off.
+whole run 04 (`runs/signoff-top-04.rst`, run top-09-build after its first
+timing ECO round) ends in `SIGNOFF FAIL kuching_dre (not signed off): 24
+passed; failed: routing, ir, clocks; open: slack, electrical`; the design as
+a whole is therefore not signed off.
 
-The top is being rebuilt from its floorplan (run top-09-build, from commit
-95fa0d4 on the tile views of run tile-10-resize) with the changes that
-sign-off run 03 called for:
+The top was rebuilt from its floorplan (run top-09-build, from commit 95fa0d4
+on the tile views of run tile-10-resize) with a clock distribution designed
+for the L (a root at the inner corner, a trunk along each arm with a tap per
+tile, local trees per bay, every group and tile pin aligned on one insertion
+delay; `doc/floorplan.rst`, "Clock tree"), a power grid whose every row is
+crossed by straps of both nets, scan chains that start and end within 75 um
+of their ports, and shift constraints written from what the tester does. It
+is routed and streamed with the tile merged.
 
-* a clock distribution designed for the L: a root at the inner corner, one
-  trunk along each arm with a tap per tile, local trees per bay, clock gate
-  copies per bay, and every group and tile pin aligned on one insertion delay
-  (`doc/floorplan.rst`, Top, "Clock tree"; trials in
-  `runs/top-08-tree-trial.rst`). After its repairs the tree stage reads the
-  top's registers at 517.6 to 608.2 ps at SS (mean 558.0 ps; run 03's tree
-  spread from about 330 to 545 ps at FF), the tile pins at 343.9 to 361.6 ps
-  against 356.6 ps, setup -7.6 ps and hold -2.1 ps in func on estimated
-  parasitics, with hold repair converging in three passes;
-* a power grid whose every row is crossed by straps of both nets, with the
-  elbow at half the strap pitch, M8 and M9 tracks given to the nets that draw
-  current where they run, and VSS bumps over the tiles (`doc/floorplan.rst`, "Power grid", "Static drop", "Bumps");
-* scan chains that start and end within 75 um of their ports;
-* shift constraints written from what the tester does, and flow timing
-  reports that read what sign-off reads (`constraints/kuching_dre.sdc`).
+Its first timing ECO round (`make top-eco`, commit 46a03ef) took hold from
+-55.8 to -3.5 ps but setup from -122.0 to -131.9 ps; sign-off run 04 judged
+it (above; `runs/top-09-build.rst`). The cause, found in this round's log:
+the round timed every net it changed or added on wire-load models
+(EST-0027), with no wire at all.
 
-The rebuild is routed (one router marker left, on a wire along the notch's
-edge) and streamed with the tile merged. Before its timing ECO its final
-report read setup -122.0 ps at SS and hold -55.8 ps at FF in func (run 03:
--125.4 and -189.9 ps): the routed clock trunks are up to 55 ps slower than
-the estimate on which the tree was aligned, and bays 0 and 4 part by about
-110 ps. The timing ECO (`make top-eco`, commit 46a03ef) then repaired slew,
-setup and hold and routed the 2,967 nets it touched again (2 h 11 min, one
-marker left on the same wire). After it, on the flow's extraction, hold is
--3.5 ps at FF (TNS -3.7 ps) but setup is -131.9 ps at SS, worse than before:
-the ECO's repair reached -15.5 ps on parasitics that were not the routed
-ones, so it did not fix what routing shows (`runs/top-09-build.rst`, "The
-timing ECO's routed result"). Sign-off run 04 on it (`runs/signoff-top-04.rst`) reads the same setup, -131.9 ps on 293 endpoints, hold -3.5 ps on 2 endpoints, output setup -7.1 ps and 26 slew pins over 0.32 ns at SS; port skew at FF is 46.9 ps against 44.4 ps on one port register (43.3 ps before the ECO), and the router's one marker fails `routing`. It passes the static drop (1.45%, 1.20% and 1.47% against 1.6%; the `ir` check fails only on its pending row, now removed), `drc` (on the 621 windows it draws), `levels`, `lvs`, `grid`, `power` and `crossings`.
+Since then (`runs/top-10-eco2.rst`):
+
+* The tile's timing views now read the tile's final SPEF. They had been
+  written on an extraction made in the view session, which left the tile's
+  wires out: the tile's registers' mean clock arrival reads 288.0 ps at SS
+  and 166.6 ps at FF, not 202.9 and 118.3 ps, and hold into the tiles read
+  +15.8 ps at the top alone where flat timing reads -27.7 ps. The top's tree
+  of run top-09-build was aligned on the old figure and was not rebuilt.
+  Sign-off run 04 judged the top on the old views.
+* Flat timing takes the top's port reference pins from its own sign-off run
+  (in the flat netlist the mean counted the tiles' registers).
+* A second timing ECO round (`make top-eco2`) estimates the changed nets from
+  placement under the extraction and repairs setup by sizing and Vt swaps
+  only. Its first run, on the new views, read setup -23.0 ps (TNS -23.6 ps)
+  and hold -11.9 ps (one endpoint) routed and extracted, against -131.9 and
+  -32.2 ps before it, with three router markers at the notch's edge. Its
+  database was then lost (the script was edited while the session ran, and
+  make deleted the failed target), so no sign-off run judged it. It runs
+  again with keep-off strips along the notch and a larger hold margin; a
+  sign-off run of its result is the next step.
+* `scan_out` keeps a check in the functional modes with a nominal 5% of the
+  core period outside (was 25%): the tester samples it only in shift, at
+  200 MHz, where it keeps a quarter of the shift period.
 
 RTL was frozen at commit b1032a9. Three changes followed, each with the
 report that called for it: e7a8846 (the tile's assertions wait for the first
@@ -80,8 +86,8 @@ where the row says so; sign-off figures are recorded in `runs/signoff.csv`. Each
 
 | Target (specification) | Measured | Where it comes from |
 |---|---|---|
-| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile: setup +12.2 ps in func at SS, routed and extracted. Top: -125.4 ps in func at SS on 537 endpoints (run 03); -122.0 ps on 420 endpoints on run top-09-build before its timing ECO; -131.9 ps after it (flow's extraction) | tile sign-off run 05 (run tile-10-resize); top sign-off run 03 (run top-07-grid); `signoff --only slack,clocks,electrical` on run top-09-build (`runs/top-09-build.rst`) |
-| Hold at FF, 8 ps uncertainty | Tile: +1.08 ps. Top: -189.9 ps in func on 1,105 endpoints and -611.9 ps at SS in shift (run 03); -55.8 ps on 780 endpoints, and -43.0 ps at SS in shift, on run top-09-build before its timing ECO; -3.5 ps after it (flow's extraction) | tile sign-off run 05; top sign-off run 03; `signoff --only slack,clocks,electrical` on run top-09-build |
+| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile: setup +12.2 ps in func at SS, routed and extracted. Top: -125.4 ps in func at SS on 537 endpoints (run 03); -122.0 ps on 420 endpoints on run top-09-build before its timing ECO; -131.9 ps after it (flow's extraction and sign-off run 04); -23.0 ps (TNS -23.6 ps) after the first run of the second ECO round (flow's extraction, new tile views; database lost, no sign-off) | tile sign-off run 05 (run tile-10-resize); top sign-off run 03 (run top-07-grid); `signoff --only slack,clocks,electrical` on run top-09-build (`runs/top-09-build.rst`) |
+| Hold at FF, 8 ps uncertainty | Tile: +1.08 ps. Top: -189.9 ps in func on 1,105 endpoints and -611.9 ps at SS in shift (run 03); -55.8 ps on 780 endpoints, and -43.0 ps at SS in shift, on run top-09-build before its timing ECO; -3.5 ps after it (flow's extraction and sign-off run 04, old tile views); -32.2 ps on the same data with the corrected tile views; -11.9 ps on one endpoint after the first run of the second ECO round (flow's extraction, no sign-off) | tile sign-off run 05; top sign-off run 03; `signoff --only slack,clocks,electrical` on run top-09-build |
 | Clock: port registers within 5% of the period of the mean arrival, clock pin slew 60 ps at TT | Top: port skew 35.7, 40.2 and 43.3 ps at SS, TT and FF, clock pin slew 48.2 ps, every item of `clocks` passes, on run top-09-build before its timing ECO; after it, FF reads 46.9 ps on one port register (run 03: 149.9 ps and 212.7 ps) | `signoff --only slack,clocks,electrical` on run top-09-build; sign-off run 04 |
 | Modes func, tiles_off, shift | Both levels timed by sign-off in every mode on extracted parasitics | as above |
 | Eight bytes per cycle (`bytes_per_kcycle` 8000) | 8000 | testbench run `workload`, sign-off bench check at both levels |
@@ -98,7 +104,7 @@ where the row says so; sign-off figures are recorded in `runs/signoff.csv`. Each
 | Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (runs tile-10-resize and top-09-build after its timing ECO) |
 | Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists | `make power-sim` (runs tile-10-resize and top-09-build after its timing ECO) |
 | UPF for both domains, read by a tool | read by OpenROAD; the check traces each clamp's enable back to `iso_n`; passes on the top's `final.odb` of run top-09-build after its timing ECO | `make upf-check`, its test with seven broken copies |
-| Flat timing of the whole design | fails: setup -125.4 ps in func and tiles_off at SS, hold -189.9 ps in func and tiles_off and -371.9 ps in shift at FF; hold inside each of the eight tiles +1.1 ps, as the tile alone | `make flat-sta` on both levels' final data (runs tile-10-resize and top-07-grid, parasitics of tile sign-off run 05 and top run 03) |
+| Flat timing of the whole design | fails on sign-off run 04's data: setup -168.1 ps in func at SS and hold -30.7 ps at FF (both on port paths, whose budgets then counted from a mean over the tiles' registers too; register to register, setup -131.9 ps as at the top alone). With the top's reference pins (func at FF only): hold -27.7 ps, TNS -1,693.2 ps, into the tiles' inputs (`u_tile_1/ts_state[2]`), which the old tile views hid. Hold inside each of the eight tiles +1.1 ps, as the tile alone | `make flat-sta` on tile sign-off run 05's and top sign-off run 04's data (this session), then `scripts/flat_sta.py --modes func --corners FF` with the reference change |
 | Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage at both levels (tile run 05, top run 03) |
 | Mutants 26 of 30, 14 of 20 in control logic | tile 29 and 20, top 26 and 17; every survivor argued equivalent in the bench documents | `signoff --only mutants` at both levels after commit 9850535 (the top's figures equal run 03's) |
 
@@ -116,42 +122,43 @@ static drop), each seen to fail on a bad input.
 
 Open, largest first:
 
-- The top is not signed off. Run top-09-build (new clock distribution, grid,
-  scan order and constraints) is routed, through its timing ECO, and
-  streamed; sign-off run 04 judges it (see Status). Its detailed route takes
-  about three hours, its timing ECO about two and a half, and a sign-off run
-  about two; a sign-off run and an ECO session do not fit in memory together.
-- Setup after routing: -131.9 ps at SS in func after the timing ECO, -122.0 ps
-  before it. Two causes. The routed clock trunks are up to 55 ps slower than
-  the placement estimate on which the tree was aligned, which parts bay 0
-  from bay 4 by about 110 ps; the trunks need a fixed layer range and the
-  alignment a second pass at global routing. And the ECO's setup repair adds
-  buffers whose nets route longer than their estimate in the crowded elbow
-  (`wire26638`: a 500 ps edge at the next gate); the ECO needs a second round
-  on its own extraction, or sizing and Vt swaps only on the setup side. The
+- The top is not signed off. Sign-off run 04 judged round 1 of the timing ECO
+  on the old tile views. Round 2's first run (setup -23.0 ps, hold -11.9 ps,
+  three router markers, flow's extraction) was lost before a sign-off run;
+  round 2 runs again. Its detailed route takes about two hours, and a
+  sign-off run of the top about two; a sign-off run and an ECO session do not
+  fit in memory together.
+- Setup: after round 2's first run, -23.0 ps on the clock gate enable
+  `u_axis_in.u_skid_gate.u_icg_bay_0/ENA`, whose net joins three enables
+  within 17 um but carried 9.95 fF of wire at the elbow's inner corner; the
   composition and carry logic is still spread across the elbow, the spine and
   the trunk by the placer.
-- Slew: 26 pins over 0.32 ns at SS after the ECO (sign-off run 04; 36 in the
-  flow's report), worst 0.515 ns, among them nets the ECO added (115 pins,
-  worst 0.391 ns, before it).
-- Flat timing (`make flat-sta`) has not been run on the ECO's data; its
-  pending row still quotes run top-07-grid.
+- Hold: -11.9 ps on one endpoint after round 2's first run (repaired to
+  +5.0 ps on estimates); the second run repairs to 15 ps.
+- Clock alignment: the tree of run top-09-build was aligned on a tile latency
+  of 202.9 ps at SS; the tile's registers see 288.0 ps, so they are clocked
+  about 85 ps after the top's at SS. A rebuild of the tree from the committed
+  scripts aligns on the new figure; it was not run. Alignment is at SS only
+  (port skew 46.9 ps at FF on one register in run 04; round 2 moves that
+  register one level up its bay's tree, about 20 ps earlier; review C2).
+- Routing: round 2's first run left three markers on the notch's left edge
+  (`net14720` on M6, and a repeater's net on M2); run 04 had one, on M4.
+- Slew: 26 pins over 0.32 ns at SS in run 04; round 2's first run left none
+  in the flow's report before routing.
+- Flat timing fails (see the table); not rerun on round 2.
 - The top's static drop passes sign-off (run 04: 1.45%, 1.20% and 1.47% on
   VDD, VDD_SW and VSS against 1.6%). Sign-off counts each SRAM at its
   Liberty power (3.25 mW) plus the locked `macro_mw` of 4.0 mW, 7.25 mW in
   all, where the requirements say to count 4 mW per SRAM: the locked limit may
   misstate the requirement. It is kept as locked; since the drop passes with
   the larger figure, no pending row stands for it.
-- Port skew at FF: 46.9 ps against 44.4 ps on one port register after the
-  ECO (43.3 ps before it), because the tree is aligned at SS only
-  (`doc/design_review.rst`, C2).
-- Routing: one M4 spacing marker on `net14720` against the notch's
-  obstruction, left by the first route and by the ECO's reroute.
 - The top's DRC ran to the end on a GDS with the final tile merged (run 04)
   and passes on the 621 of 3,102 windows that sign-off draws; the others
   were not checked.
 - The tile's hold margin is 1.08 ps at FF (flat timing reads +1.1 ps inside
-  each of the eight copies): any change to the tile or its views may break it.
+  each of the eight copies): any change to the tile may break it.
+- No release 1.0 and no `make signoff` from a clean checkout: the top's flow
+  and sign-off take longer than one working session.
 - Buffering with the output stalled is 194 beats, set by the 64-entry decision
   queue, so the 512-word staging ring is never filled.
 
@@ -173,7 +180,7 @@ place.
 | `make ci` | The landing checks (the project's test command, run by `.ci/run`) |
 | `make tile-synth`, `tile-floorplan`, `tile-pdn`, `tile-gplace`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-resize`, `tile-final` | Tile flow by stage, each restarting from the last checkpoint whose inputs are unchanged; `tile-eco` swaps Vts on the routed tile's SPEF, `tile-resize` upsizes SLVT drivers of slow transitions and routes their nets and the scan-enable nets again, and `tile-final` swaps Vts once more on the resized tile's SPEF (`7_eco2`), then fills, extracts, writes the netlist, DEF, SPEF and GDS |
 | `make tile-views` | LEF and Liberty (SS, TT, FF, each in a session of its own) of the routed tile for the top |
-| `make top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-grid`, `top-eco`, `top-final` | Top flow by stage; `top-grid` brings a routed database's grid to the grid stage's (it cuts M6 and M7 straps back from the tiles, and draws the wide M8 below the spine), and `top-final` reads the timing ECO's database, or the grid ECO's with `TOP_FINAL_FROM=6_grid` |
+| `make top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-grid`, `top-eco`, `top-eco2`, `top-final` | Top flow by stage; `top-grid` brings a routed database's grid to the grid stage's (it cuts M6 and M7 straps back from the tiles, and draws the wide M8 below the spine), `top-eco` and `top-eco2` are the two timing ECO rounds on the routed database, and `top-final` reads the second round's database, or an earlier one with `TOP_FINAL_FROM=6_eco` or `6_grid` |
 | `make tile-signoff`, `top-signoff` | The whole `signoff` run of one level |
 | `make own-checks`, `own-checks-test` | The project's own checks on the final databases and netlists, and each on its bad input |
 | `make scan-sim`, `xcheck`, `power-sim`, `upf-check`, `flat-sta` | One own check; each has a `-test` target |
