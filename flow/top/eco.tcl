@@ -264,11 +264,13 @@ proc eco_round2_edits {eco_spef} {
 }
 
 # hold with the test controls free, in passes while each gains
-# The first run of round 2 repaired to +5.0 ps on estimates and read -11.9 ps once routed and extracted; 15 ps covers that.
+# The first run of round 2 repaired to +5.0 ps on estimates and read -11.9 ps on one endpoint once routed and extracted.
+# A second run with a 15 ps margin found 6,445 endpoints under it, and legalizing then took the wires off 6,041 nets
+# (277 at 5 ps), a reroute longer than the session had left; it was stopped before routing, and the margin is 5 ps again.
 proc repair_hold_passes {} {
   set before [sta::worst_slack -min]
   for {set pass 1} {$pass <= 4} {incr pass} {
-    if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 20} message]} {
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
       puts "hold repair stopped: $message"
       break
     }

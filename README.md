@@ -104,7 +104,7 @@ where the row says so; sign-off figures are recorded in `runs/signoff.csv`. Each
 | Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (runs tile-10-resize and top-09-build after its timing ECO) |
 | Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists | `make power-sim` (runs tile-10-resize and top-09-build after its timing ECO) |
 | UPF for both domains, read by a tool | read by OpenROAD; the check traces each clamp's enable back to `iso_n`; passes on the top's `final.odb` of run top-09-build after its timing ECO | `make upf-check`, its test with seven broken copies |
-| Flat timing of the whole design | fails on sign-off run 04's data: setup -168.1 ps in func at SS and hold -30.7 ps at FF (both on port paths, whose budgets then counted from a mean over the tiles' registers too; register to register, setup -131.9 ps as at the top alone). With the top's reference pins (func at FF only): hold -27.7 ps, TNS -1,693.2 ps, into the tiles' inputs (`u_tile_1/ts_state[2]`), which the old tile views hid. Hold inside each of the eight tiles +1.1 ps, as the tile alone | `make flat-sta` on tile sign-off run 05's and top sign-off run 04's data (this session), then `scripts/flat_sta.py --modes func --corners FF` with the reference change |
+| Flat timing of the whole design | fails on sign-off run 04's data: setup -168.1 ps in func at SS and hold -30.7 ps at FF (both on port paths, whose budgets then counted from a mean over the tiles' registers too; register to register, setup -131.9 ps as at the top alone). With the top's reference pins, in func: setup -131.9 ps at SS (the composition paths, as at the top alone) and hold -27.7 ps at FF (TNS -1,693.2 ps), into the tiles' inputs (`u_tile_1/ts_state[2]`), which the old tile views hid. Hold inside each of the eight tiles +1.1 ps, as the tile alone | `make flat-sta` on tile sign-off run 05's and top sign-off run 04's data (this session), then with the reference change in func (`scripts/flat_sta.py --modes func`, and the baseline of `make flat-sta-test`) |
 | Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage at both levels (tile run 05, top run 03) |
 | Mutants 26 of 30, 14 of 20 in control logic | tile 29 and 20, top 26 and 17; every survivor argued equivalent in the bench documents | `signoff --only mutants` at both levels after commit 9850535 (the top's figures equal run 03's) |
 
