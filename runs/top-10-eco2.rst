@@ -159,12 +159,18 @@ Make deleted the database of the failed target; its extraction
 (``6_eco2.spef``) remains, but no netlist or database to time it with. The
 figures above are the session's own lines; no sign-off run judged them.
 
-Second run
-----------
+Second and third runs
+---------------------
 
-Round 2 runs again (commit bcce015) outside make, keeping the access file of
-the first run, with keep-off strips on M3 to M7 along the notch's edge (M2 is
-left to the pins of the cells along it), repeaters kept 2 um off the edge, and
-a hold margin of 15 ps (the first run's hold fell 17 ps from estimate to
-extraction). Its result and the final stage from it go into this record when
-they end; a sign-off run of it is the next step.
+The second run (commit bcce015) kept the access file of the first, put
+keep-off strips on M3 to M7 along the notch's edge (M2 is left to the pins of
+the cells along it), kept repeaters 2 um off the edge, and raised the hold
+margin to 15 ps (the first run's hold fell 17 ps from estimate to
+extraction). With that margin the hold repair found 6,445 endpoints under it
+and reached +15.0 ps on estimates with 153 buffers, but legalizing then moved
+enough cells that the wires of 6,041 nets came off (277 in the first run), a
+reroute longer than the session had left. It was stopped before detailed
+routing. The third run (commit 4e599df) has the strips and the repeater rule
+with the 5 ps margin of the first; it was started late in the session and had
+not ended when this record was written. Its result, the final stage from it,
+a whole sign-off run of the top and flat timing on it are the next steps.

@@ -64,8 +64,9 @@ Since then (`runs/top-10-eco2.rst`):
   -32.2 ps before it, with three router markers at the notch's edge. Its
   database was then lost (the script was edited while the session ran, and
   make deleted the failed target), so no sign-off run judged it. It runs
-  again with keep-off strips along the notch and a larger hold margin; a
-  sign-off run of its result is the next step.
+  again with keep-off strips along the notch (a run with a 15 ps hold margin
+  would have rerouted 6,041 nets and was stopped); a sign-off run of its
+  result is the next step.
 * `scan_out` keeps a check in the functional modes with a nominal 5% of the
   core period outside (was 25%): the tester samples it only in shift, at
   200 MHz, where it keeps a quarter of the shift period.
@@ -134,7 +135,8 @@ Open, largest first:
   composition and carry logic is still spread across the elbow, the spine and
   the trunk by the placer.
 - Hold: -11.9 ps on one endpoint after round 2's first run (repaired to
-  +5.0 ps on estimates); the second run repairs to 15 ps.
+  +5.0 ps on estimates). A 15 ps margin costs a reroute of 6,041 nets; the
+  last endpoint wants a delay cell of its own after routing.
 - Clock alignment: the tree of run top-09-build was aligned on a tile latency
   of 202.9 ps at SS; the tile's registers see 288.0 ps, so they are clocked
   about 85 ps after the top's at SS. A rebuild of the tree from the committed
