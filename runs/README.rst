@@ -173,7 +173,7 @@ Overflow is from global routing.
      - 0 router violations
      - 48,542 cells without fill and taps
    * - tile-10-resize
-     - GDS after resizing three drivers and a second Vt ECO (sign-off in signoff-tile-04, runs 04 and 05; run 05 PASS)
+     - GDS after resizing three drivers and a second Vt ECO (sign-off in signoff-tile-04, runs 04 and 05; run 05 PASS; release bars in signoff-tile-05, run 06 PASS)
      - +12.2 ps (sign-off, func, SS)
      - 0
      - +1.08 ps (sign-off, FF)

@@ -25,7 +25,10 @@ current `final.gds`.
 **The tile is signed off; the top is not.** Only a `signoff` run that ends in
 `SIGNOFF PASS` at every level is a sign-off of the design. The tile's whole
 run 05 (`runs/signoff-tile-04.rst`, tile of run tile-10-resize, scripts of
-commit 58562a7) ends in `SIGNOFF PASS dre_tile: 26 passed`. The top's last
+commit 58562a7) ends in `SIGNOFF PASS dre_tile: 26 passed`, and a run of
+the same tile with `--release` (the release bars, nothing open; scripts of
+commit b8b1cb5, `runs/signoff-tile-05.rst`, not a clean-clone build) ends in
+`SIGNOFF PASS dre_tile: 28 passed`. The top's last
 whole run 04 (`runs/signoff-top-04.rst`, run top-09-build after its first
 timing ECO round) ends in `SIGNOFF FAIL kuching_dre (not signed off): 24
 passed; failed: routing, ir, clocks; open: slack, electrical`; the design as
