@@ -24,7 +24,7 @@ TILE_VIEW_FILES = $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_ti
 K := $(TOP_BUILD)
 TOP_ENV = BUILD_DIR=$(K) VIEWS_DIR=$(VIEWS) THREADS=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-eco2 top-final top-signoff top-early tile-views signoff
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-eco2 top-eco3 top-final top-signoff top-early tile-views signoff
 
 # tile views from the tile's placed or routed database
 # Only this target writes them, so a tile run in progress never starts a view run from the top's targets.
@@ -160,6 +160,20 @@ $(K)/6_eco2.odb: $(K)/6_eco2.md5
 	  echo "top ECO round 2: attempt $$attempt stopped on a pin without access, named in 6_eco2_access.txt"; \
 	done; echo "top ECO round 2: five attempts stopped on pins without access"; exit 1
 
+# a third round on the second's routed database and extraction: the second round's generic repairs, no named edit
+# Not run yet; the final stage reads it with TOP_FINAL_FROM = 6_eco3.
+$(K)/6_eco3.md5: FORCE $(K)/6_eco2.odb
+	$(call stamp,$(K)/6_eco2.odb $(K)/6_eco2.spef $(K)/reports/6_eco2_drc.rpt $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl,$(ASAP7_VTS))
+
+$(K)/6_eco3.odb: $(K)/6_eco3.md5
+	@echo "== top ECO, round 3"
+	@find $(K)/6_eco3_access.txt ! -newer $(K)/6_eco3.md5 -delete 2>/dev/null || true
+	@for attempt in 1 2 3 4 5; do \
+	  $(TOP_ENV) ECO_ROUND=3 $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_eco3_$$attempt.log flow/top/eco.tcl; status=$$?; \
+	  test $$status -eq 3 || exit $$status; \
+	  echo "top ECO round 3: attempt $$attempt stopped on a pin without access, named in 6_eco3_access.txt"; \
+	done; echo "top ECO round 3: five attempts stopped on pins without access"; exit 1
+
 # extracted timing, netlist and DEF, from the second timing ECO round's database, or an earlier one with
 # TOP_FINAL_FROM = 6_eco or 6_grid
 # On run top-09-build the first round took hold from -55.8 to -3.5 ps and setup from -122.0 to -131.9 ps (its new
@@ -195,6 +209,7 @@ top-route: $(K)/6_route.odb
 top-grid: $(K)/6_grid.odb
 top-eco: $(K)/6_eco.odb
 top-eco2: $(K)/6_eco2.odb
+top-eco3: $(K)/6_eco3.odb
 top-final: $(K)/final.gds $(K)/reports/final.png
 
 # sign-off of the whole top, every check, after the tile's

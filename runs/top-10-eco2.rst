@@ -171,6 +171,41 @@ and reached +15.0 ps on estimates with 153 buffers, but legalizing then moved
 enough cells that the wires of 6,041 nets came off (277 in the first run), a
 reroute longer than the session had left. It was stopped before detailed
 routing. The third run (commit 4e599df) has the strips and the repeater rule
-with the 5 ps margin of the first; it was started late in the session and had
-not ended when this record was written. Its result, the final stage from it,
-a whole sign-off run of the top and flat timing on it are the next steps.
+with the 5 ps margin of the first. Started late in one session, it died with
+that session in its router. Started again at the next session's opening
+(same commit, 14 threads), it repeated the first run's figures up to routing
+(after sizing: setup -22.5 ps; after hold repair: setup -22.5 ps and hold
++5.0 ps on estimates; the wires of 277 nets taken off), and then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router pass
+     - First run (M4 strip)
+     - Third run (M3 to M7 strips)
+   * - 0th
+     - 7,944 markers
+     - 8,032
+   * - 3rd
+     - 47
+     - 127
+   * - 4th
+     - 12
+     - 88
+   * - 5th, 6th
+     - 5, 5
+     - 72, 72
+   * - 7th (stubborn tiles)
+     - 3, peak 34.3 GB
+     - killed by the kernel for memory (48.9 GB resident, 12,795 s into
+       the stage)
+
+The 6th pass also ran on one thread for about 40 minutes. The cause read
+from the set-up: the strips on the vertical layers M3, M5 and M7 took the
+track next to the notch's edge out of the trunk channel, the most crowded
+channel of the top, while the marker that they were meant to move is the end
+of a horizontal wire. The fourth run (next commit) keeps strips on the
+horizontal layers M4 and M6 only, and writes the legalized database before
+detailed routing (``6_eco2_placed.odb``), so that a lost route no longer loses
+the repairs. The runner's log of the third run is kept in the build folder,
+not committed.

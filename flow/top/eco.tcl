@@ -1,14 +1,17 @@
 # Top timing ECO on the routed database
 # Round 1 (ECO_ROUND unset or 1) reads the grid ECO's database and writes 6_eco; round 2 reads round 1's database and
-# its extraction and writes 6_eco2.
+# its extraction and writes 6_eco2; round 3 reads round 2's and writes 6_eco3, with round 2's generic repairs and none of
+# its named edits.
 
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$round == 1} {
   lassign {6_grid 6_route.spef 6_eco 6_route_drc.rpt} eco_from eco_spef eco_out drc_in
 } elseif {$round == 2} {
   lassign {6_eco 6_eco.spef 6_eco2 6_eco_drc.rpt} eco_from eco_spef eco_out drc_in
+} elseif {$round == 3} {
+  lassign {6_eco2 6_eco2.spef 6_eco3 6_eco2_drc.rpt} eco_from eco_spef eco_out drc_in
 } else {
-  error "eco: ECO_ROUND $round is neither 1 nor 2"
+  error "eco: ECO_ROUND $round is not 1, 2 or 3"
 }
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
@@ -263,6 +266,22 @@ proc eco_round2_edits {eco_spef} {
   puts "eco: $pins pins over the slew limit at SS before routing, drivers: $drivers"
 }
 
+# round 3: round 2's generic repairs on its routed result, with no named edit
+# Setup by sizing and Vt swaps only, drivers sized for slew, and sizing again; the hold repair follows as in round 2.
+proc eco_round3_repairs {eco_spef} {
+  refresh_parasitics $eco_spef
+  report_slack "round 3, on round 2's extraction"
+  read_constraints $::env(TOP_SDC) func
+  repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_passes 10
+  read_routed_spef $::env(BUILD_DIR)/$eco_spef
+  size_for_slew $eco_spef
+  refresh_parasitics $eco_spef
+  repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_passes 10
+  read_routed_spef $::env(BUILD_DIR)/$eco_spef
+  lassign [slew_violator_drivers] pins drivers
+  puts "eco: $pins pins over the slew limit at SS before routing, drivers: $drivers"
+}
+
 # hold with the test controls free, in passes while each gains
 # The first run of round 2 repaired to +5.0 ps on estimates and read -11.9 ps on one endpoint once routed and extracted.
 # A second run with a 15 ps margin found 6,445 endpoints under it, and legalizing then took the wires off 6,041 nets
@@ -287,7 +306,7 @@ proc repair_hold_passes {} {
 # implant layers, so the pins and the wires on them stay where they were.
 proc cell_state {inst} {
   set master [[$inst getMaster] getName]
-  if {$::round == 2} { regsub {_ASAP7_75t_[A-Z]+$} $master "" master }
+  if {$::round >= 2} { regsub {_ASAP7_75t_[A-Z]+$} $master "" master }
   return [list $master [$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
@@ -334,7 +353,7 @@ if {$round == 1} {
   global_route -start_incremental -allow_congestion
   read_constraints $::env(TOP_SDC) func
   hold_tile_outputs 1
-  eco_round2_edits $eco_spef
+  if {$round == 2} { eco_round2_edits $eco_spef } else { eco_round3_repairs $eco_spef }
   read_constraints $::env(TOP_SDC) flow
   unset_case_analysis [get_ports {scan_en test_mode}]
   refresh_parasitics $eco_spef
@@ -420,22 +439,28 @@ foreach net [$block getNets] {
 puts "eco: wires taken off $touched nets"
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_out}_congestion.rpt
+# a checkpoint of the repaired and legalized database before detailed routing, for reading its cells and timing when a
+# detailed route is lost (round 2's first and third runs both lost theirs)
+write_db $::env(BUILD_DIR)/${eco_out}_placed.odb
 
-# round 2: a keep-off strip on M3 to M7 along the notch's left edge while the router works
+# rounds 2 and 3: keep-off strips on the horizontal layers M4 and M6 along the notch's left edge while the router works
 # Run top-09-build's route and round 1 both left one M4 marker there: a wire end 61 nm from the notch's obstruction
 # (net14720, at x 155.459 um), where the router's 57 passes did not move it. With a strip on M4 alone, the first run of
-# this round left the same net's marker on M6 instead. The strips, 0.12 um wide, keep wire ends off that edge on every
-# layer above M2 (M2 is left free for the pins of the cells along the edge); they are taken away before the database is
-# written, so the notch stays as the floorplan drew it.
+# this round left the same net's marker on M6 instead. The strips, 0.12 um wide, keep the ends of horizontal wires off
+# that edge (M2 is left free for the pins of the cells along the edge); they are taken away before the database is
+# written, so the notch stays as the floorplan drew it. The third run put strips on M3 to M7: the vertical layers' strips
+# took the track next to the edge out of the trunk channel, the router stood at 72 markers from its 5th pass on (the
+# first run: 5), and its stubborn-tiles pass ran out of memory (48.9 GB, the machine's 47). Vertical wires run along the
+# edge and end on none of it, so M3, M5 and M7 keep that track.
 set keepoff {}
-if {$round == 2} {
+if {$round >= 2} {
   lassign [notch_box] notch_x notch_y
   set die [$block getDieArea]
-  foreach name {M3 M4 M5 M6 M7} {
+  foreach name {M4 M6} {
     set layer [[ord::get_db_tech] findLayer $name]
     lappend keepoff [odb::dbObstruction_create $block $layer [expr {$notch_x - 120}] $notch_y $notch_x [$die yMax]]
   }
-  puts "eco: keep-off strips on M3 to M7 at x [expr {$notch_x - 120}] to $notch_x, y $notch_y to [$die yMax]"
+  puts "eco: keep-off strips on M4 and M6 at x [expr {$notch_x - 120}] to $notch_x, y $notch_y to [$die yMax]"
 }
 
 # route the touched nets in detail
