@@ -200,11 +200,12 @@ that session in its router. Started again at the next session's opening
      - killed by the kernel for memory (48.9 GB resident, 12,795 s into
        the stage)
 
-The 6th pass also ran on one thread for about 40 minutes. The cause read
-from the set-up: the strips on the vertical layers M3, M5 and M7 took the
-track next to the notch's edge out of the trunk channel, the most crowded
-channel of the top, while the marker that they were meant to move is the end
-of a horizontal wire. The fourth run (next commit) keeps strips on the
+The 6th pass also ran on one thread for about 40 minutes. The router's log
+at this verbosity does not say where the 72 markers stood, so the cause is
+reasoned from the set-up, not traced: the strips on the vertical layers M3,
+M5 and M7 took the track next to the notch's edge out of the trunk channel,
+the most crowded channel of the top, while the marker that they were meant to
+move is the end of a horizontal wire. The fourth run (next commit) keeps strips on the
 horizontal layers M4 and M6 only, and writes the legalized database before
 detailed routing (``6_eco2_placed.odb``), so that a lost route no longer loses
 the repairs. The runner's log of the third run is kept in the build folder,
