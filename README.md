@@ -66,10 +66,14 @@ Since then (`runs/top-10-eco2.rst`):
   and hold -11.9 ps (one endpoint) routed and extracted, against -131.9 and
   -32.2 ps before it, with three router markers at the notch's edge. Its
   database was then lost (the script was edited while the session ran, and
-  make deleted the failed target), so no sign-off run judged it. It runs
-  again with keep-off strips along the notch (a run with a 15 ps hold margin
-  would have rerouted 6,041 nets and was stopped); a sign-off run of its
-  result is the next step.
+  make deleted the failed target), so no sign-off run judged it. A second
+  run with a 15 ps hold margin would have rerouted 6,041 nets and was
+  stopped. A third run, with keep-off strips on M3 to M7 along the notch,
+  repeated the first run's figures up to routing, then stood at 72 router
+  markers from the router's 5th pass and was killed by the kernel for memory
+  (48.9 GB) in its 7th. A fourth run, with strips on M4 and M6 only and a
+  checkpoint before detailed routing, was started at commit d5b9028; a
+  sign-off run of its result is the next step.
 * `scan_out` keeps a check in the functional modes with a nominal 5% of the
   core period outside (was 25%): the tester samples it only in shift, at
   200 MHz, where it keeps a quarter of the shift period.
@@ -128,10 +132,12 @@ Open, largest first:
 
 - The top is not signed off. Sign-off run 04 judged round 1 of the timing ECO
   on the old tile views. Round 2's first run (setup -23.0 ps, hold -11.9 ps,
-  three router markers, flow's extraction) was lost before a sign-off run;
+  three router markers, flow's extraction) was lost before a sign-off run,
+  and its third run ran out of memory in the router (`runs/top-10-eco2.rst`);
   round 2 runs again. Its detailed route takes about two hours, and a
   sign-off run of the top about two; a sign-off run and an ECO session do not
-  fit in memory together.
+  fit in memory together. A third round (`make top-eco3`: round 2's generic
+  repairs on its routed result, no named edit) is written and has not run.
 - Setup: after round 2's first run, -23.0 ps on the clock gate enable
   `u_axis_in.u_skid_gate.u_icg_bay_0/ENA`, whose net joins three enables
   within 17 um but carried 9.95 fF of wire at the elbow's inner corner; the
