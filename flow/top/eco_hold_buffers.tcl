@@ -9,7 +9,8 @@
 # Tried in a probe session on round 1's database (estimates under its extraction, no other repair): of the two hold
 # buffers, one came out (the other would have left -11.9 ps), and one of the eleven on SRAM write data wd_in[41]. The
 # gate's enable went from -46.3 to -39.3 ps and u_axis_in.u_skid_gate.u_icg/ENA from -23.0 to -16.0 ps, not the 25 ps
-# that the buffer's own delay at SS promised: the port now drives the merged net's wire itself. Hold at the skid_keep[6]
+# that the buffer's own delay at SS promised (likely because the port now drives the merged net's wire itself; not
+# traced). Hold at the skid_keep[6]
 # register fell from 28.1 to 12.7 ps. The rest of that miss is the gate's clock, 161 ps ahead of the port budget's
 # reference registers, against a path of three buffers and four gates from the port.
 
