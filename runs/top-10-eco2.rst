@@ -210,3 +210,57 @@ horizontal layers M4 and M6 only, and writes the legalized database before
 detailed routing (``6_eco2_placed.odb``), so that a lost route no longer loses
 the repairs. The runner's log of the third run is kept in the build folder,
 not committed.
+
+Fourth run
+----------
+
+The fourth run (commit d5b9028: keep-off strips on M4 and M6 only, and the
+legalized database written before detailed routing as
+``6_eco2_placed.odb``) again repeated the first run's figures up to routing
+(767 cells resized, 215 up and 551 Vt; setup -22.5 ps after sizing; the
+wires of 277 nets taken off). ``6_eco2_placed.odb`` was written. Its
+router read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router pass
+     - First run (M4 strip)
+     - Third run (M3 to M7)
+     - Fourth run (M4 and M6)
+   * - 0th
+     - 7,944
+     - 8,032
+     - 7,955
+   * - 1st
+     - 976
+     - 1,020
+     - 980
+   * - 2nd
+     - 735
+     - 766
+     - 740
+   * - 3rd
+     - 47
+     - 127
+     - 67
+   * - 4th
+     - 12
+     - 88
+     - 28
+
+Its 5th pass then ran on one thread, as the third run's 6th had. How it
+ended is below if the session saw it end.
+
+A probe session on round 1's database (this session, scratch script, not
+committed) read the skid gate's enable path: from ``s_axis_tkeep[6]`` (400 ps
+outside, counted from the reference registers at 599.5 ps) through two hold
+buffers of round 1 ahead of the port's input buffer, three gates and an
+AOI21 with 131 ps of edge, into ``u_icg_bay_0/ENA``, whose clock pin stands
+at 438 ps, 161 ps ahead of the reference registers, with 76 ps of setup time.
+Every hold path through the two buffers keeps 28.1 ps at FF. The procedure
+in ``flow/top/eco_hold_buffers.tcl``, tried there, took one of them out:
+the enable went from -46.3 to -39.3 ps (sizing had reached -22.5 ps without
+it), and hold at ``skid_keep[6]`` from 28.1 to 12.7 ps. Round 3
+(``make top-eco3``) is to call it; that call is not yet in ``eco.tcl``,
+since round 2's session was reading that script.
