@@ -249,8 +249,18 @@ router read:
      - 88
      - 28
 
-Its 5th pass then ran on one thread, as the third run's 6th had. How it
-ended is below if the session saw it end.
+Its 5th pass then ran on one thread for about 35 minutes, as the third run's
+6th had; the markers went 28, 23, 21 (5th and 6th passes), 13 after the
+stubborn-tiles 7th pass (memory stayed near 31 GB), 3 by the 18th and 1 at
+the 19th and 23rd, about 3 h 10 min into routing. The router's remaining
+41 passes, at about one a minute, would have ended after the session's
+time, and a run dies with its session, so the run was stopped there. Its
+``6_eco2_placed.odb`` holds the round's repairs and the global route's
+guides on every net (54,377 nets with guides; the 1,752 nets without wires
+all have them): ``make top-eco2-route`` (``ECO_RESUME=route``) routes and
+times it again without the repairs. Tried up to the router's 0th pass: it
+read the same guide regions per layer as the run (M3 109,184, M4 31,554, M5
+10,101, M6 3,499, M7 855), and was stopped there.
 
 A probe session on round 1's database (this session, scratch script, not
 committed) read the skid gate's enable path: from ``s_axis_tkeep[6]`` (400 ps

@@ -13,10 +13,14 @@ if {$round == 1} {
 } else {
   error "eco: ECO_ROUND $round is not 1, 2 or 3"
 }
+# ECO_RESUME=route starts from the legalized checkpoint that the same round wrote before detailed routing, and routes
+# and times it only (the round's repairs are in that checkpoint). A route lost with its session is then redone without
+# the repairs: round 2's fourth run reached 1 router marker after 3 h 10 min of routing and died with its session.
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "route"}]
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/top/clamps.tcl
-open_checkpoint $::env(BUILD_DIR)/$eco_from.odb
+open_checkpoint $::env(BUILD_DIR)/[expr {$resume ? "${eco_out}_placed" : $eco_from}].odb
 set views $::env(VIEWS_DIR)
 set ram_lib $kit/lib/NLDM/fakeram_256x64.lib
 read_macro_liberty [dict create SS $ram_lib FF $ram_lib]
@@ -28,24 +32,39 @@ set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
+# the notch's lower left corner, from its obstruction on M4
+proc notch_box {} {
+  set block [ord::get_db_block]
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set die [$block getDieArea]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m4} continue
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { return [list [$box xMin] [$box yMin]] }
+  }
+  error "eco: no notch obstruction on M4 found"
+}
+
 # time on the routed top's extraction, made in a session of its own
 source $::env(FLOW_DIR)/common/extract.tcl
-if {$round == 1} {
-  read_routed_spef $::env(BUILD_DIR)/$eco_spef
+if {!$resume} {
+  if {$round == 1} {
+    read_routed_spef $::env(BUILD_DIR)/$eco_spef
 
-  # estimate the nets that the repairs below change, on the same per-layer rules as the stages before routing
-  # Without them repair_design stops (RSZ-0089) before it can size a buffer for a wire.
-  # This sets the wire RC only, and no parasitics source: round 1's repairs then timed every net they changed or made
-  # on wire-load models (EST-0027 in its log), with no wire at all, and read -15.5 ps where the routed result read
-  # -131.9 ps. Round 2 sets the source.
-  set_parasitic_estimates
-} else {
-  # estimate every net from placement, then put the routed extraction over it
-  # The nets that the repairs change are estimated again from placement; the rest keep their extraction. On run
-  # top-09-build's round 1 result, placement estimates alone read -85.0 ps where the extraction reads -131.9 ps.
-  set_parasitic_estimates
-  estimate_parasitics -placement
-  read_routed_spef $::env(BUILD_DIR)/$eco_spef
+    # estimate the nets that the repairs below change, on the same per-layer rules as the stages before routing
+    # Without them repair_design stops (RSZ-0089) before it can size a buffer for a wire.
+    # This sets the wire RC only, and no parasitics source: round 1's repairs then timed every net they changed or made
+    # on wire-load models (EST-0027 in its log), with no wire at all, and read -15.5 ps where the routed result read
+    # -131.9 ps. Round 2 sets the source.
+    set_parasitic_estimates
+  } else {
+    # estimate every net from placement, then put the routed extraction over it
+    # The nets that the repairs change are estimated again from placement; the rest keep their extraction. On run
+    # top-09-build's round 1 result, placement estimates alone read -85.0 ps where the extraction reads -131.9 ps.
+    set_parasitic_estimates
+    estimate_parasitics -placement
+    read_routed_spef $::env(BUILD_DIR)/$eco_spef
+  }
 }
 proc report_slack {label} {
   foreach mode {func shift} {
@@ -55,6 +74,62 @@ proc report_slack {label} {
       [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF]]
   }
 }
+
+proc route_and_time {} {
+  global round block reports eco_out access_file access_pins
+  # rounds 2 and 3: keep-off strips on the horizontal layers M4 and M6 along the notch's left edge while the router works
+  # Run top-09-build's route and round 1 both left one M4 marker there: a wire end 61 nm from the notch's obstruction
+  # (net14720, at x 155.459 um), where the router's 57 passes did not move it. With a strip on M4 alone, the first run of
+  # this round left the same net's marker on M6 instead. The strips, 0.12 um wide, keep the ends of horizontal wires off
+  # that edge (M2 is left free for the pins of the cells along the edge); they are taken away before the database is
+  # written, so the notch stays as the floorplan drew it. The third run put strips on M3 to M7: the vertical layers' strips
+  # took the track next to the edge out of the trunk channel, the router stood at 72 markers from its 5th pass on (the
+  # first run: 5), and its stubborn-tiles pass ran out of memory (48.9 GB, the machine's 47). Vertical wires run along the
+  # edge and end on none of it, so M3, M5 and M7 keep that track.
+  set keepoff {}
+  if {$round >= 2} {
+    lassign [notch_box] notch_x notch_y
+    set die [$block getDieArea]
+    foreach name {M4 M6} {
+      set layer [[ord::get_db_tech] findLayer $name]
+      lappend keepoff [odb::dbObstruction_create $block $layer [expr {$notch_x - 120}] $notch_y $notch_x [$die yMax]]
+    }
+    puts "eco: keep-off strips on M4 and M6 at x [expr {$notch_x - 120}] to $notch_x, y $notch_y to [$die yMax]"
+  }
+
+  # route the touched nets in detail
+  # A stop on a pin without access names the pin in the access file, and ends the session with code 3.
+  set log $reports/${eco_out}_route.log
+  if {[catch { tee -file $log [list detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1] } message]} {
+    set channel [open $log]; set text [read $channel]; close $channel
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "eco: detailed routing stopped: $message"
+    }
+    if {$pin_name in $access_pins} { error "eco: $pin_name is still without access after its net lost its wires" }
+    set channel [open $access_file a]; puts $channel $pin_name; close $channel
+    if {$::resume} { error "eco: routing stopped on $pin_name without access; run the round again without ECO_RESUME" }
+    puts "eco: routing stopped on $pin_name without access; named in $access_file for the next session"
+    exit 3
+  }
+  puts "detailed route: [detailed_route_num_drvs] violations"
+  foreach strip $keepoff { odb::dbObstruction_destroy $strip }
+
+  check_supplies
+  write_db $::env(BUILD_DIR)/$eco_out.odb
+
+  # time the result on a fresh extraction, once the database is written
+  extract_routed $::env(BUILD_DIR)/$eco_out.spef
+  report_slack "after the ECO"
+}
+
+if {$resume} {
+  set access_file $::env(BUILD_DIR)/${eco_out}_access.txt
+  set access_pins {}
+  puts "eco: resuming round $round at detailed routing from ${eco_out}_placed.odb"
+  route_and_time
+  exit
+}
+
 report_slack "before the ECO"
 
 # round 2: sizing and Vt swaps on the setup side, drivers sized up for slew, and named edits
@@ -143,19 +218,6 @@ proc size_for_slew {eco_spef} {
 # The resizer's own buffering stops here on RSZ-0074 (no tree from global routes) once the extraction is read, so the
 # nets that sizing cannot bring under the slew limit get their buffers by name.
 set ::eco_buffers 0
-
-# the notch's lower left corner, from its obstruction on M4
-proc notch_box {} {
-  set block [ord::get_db_block]
-  set m4 [[ord::get_db_tech] findLayer M4]
-  set die [$block getDieArea]
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] ne $m4} continue
-    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { return [list [$box xMin] [$box yMin]] }
-  }
-  error "eco: no notch obstruction on M4 found"
-}
 
 # repeat a long net halfway along its path, horizontal first from the driver, for the loads named
 proc repeat_long_net {driver_name load_names cell} {
@@ -443,45 +505,4 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # detailed route is lost (round 2's first and third runs both lost theirs)
 write_db $::env(BUILD_DIR)/${eco_out}_placed.odb
 
-# rounds 2 and 3: keep-off strips on the horizontal layers M4 and M6 along the notch's left edge while the router works
-# Run top-09-build's route and round 1 both left one M4 marker there: a wire end 61 nm from the notch's obstruction
-# (net14720, at x 155.459 um), where the router's 57 passes did not move it. With a strip on M4 alone, the first run of
-# this round left the same net's marker on M6 instead. The strips, 0.12 um wide, keep the ends of horizontal wires off
-# that edge (M2 is left free for the pins of the cells along the edge); they are taken away before the database is
-# written, so the notch stays as the floorplan drew it. The third run put strips on M3 to M7: the vertical layers' strips
-# took the track next to the edge out of the trunk channel, the router stood at 72 markers from its 5th pass on (the
-# first run: 5), and its stubborn-tiles pass ran out of memory (48.9 GB, the machine's 47). Vertical wires run along the
-# edge and end on none of it, so M3, M5 and M7 keep that track.
-set keepoff {}
-if {$round >= 2} {
-  lassign [notch_box] notch_x notch_y
-  set die [$block getDieArea]
-  foreach name {M4 M6} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    lappend keepoff [odb::dbObstruction_create $block $layer [expr {$notch_x - 120}] $notch_y $notch_x [$die yMax]]
-  }
-  puts "eco: keep-off strips on M4 and M6 at x [expr {$notch_x - 120}] to $notch_x, y $notch_y to [$die yMax]"
-}
-
-# route the touched nets in detail
-# A stop on a pin without access names the pin in the access file, and ends the session with code 3.
-set log $reports/${eco_out}_route.log
-if {[catch { tee -file $log [list detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1] } message]} {
-  set channel [open $log]; set text [read $channel]; close $channel
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-    error "eco: detailed routing stopped: $message"
-  }
-  if {$pin_name in $access_pins} { error "eco: $pin_name is still without access after its net lost its wires" }
-  set channel [open $access_file a]; puts $channel $pin_name; close $channel
-  puts "eco: routing stopped on $pin_name without access; named in $access_file for the next session"
-  exit 3
-}
-puts "detailed route: [detailed_route_num_drvs] violations"
-foreach strip $keepoff { odb::dbObstruction_destroy $strip }
-
-check_supplies
-write_db $::env(BUILD_DIR)/$eco_out.odb
-
-# time the result on a fresh extraction, once the database is written
-extract_routed $::env(BUILD_DIR)/$eco_out.spef
-report_slack "after the ECO"
+route_and_time

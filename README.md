@@ -71,9 +71,12 @@ Since then (`runs/top-10-eco2.rst`):
   stopped. A third run, with keep-off strips on M3 to M7 along the notch,
   repeated the first run's figures up to routing, then stood at 72 router
   markers from the router's 5th pass and was killed by the kernel for memory
-  (48.9 GB) in its 7th. A fourth run, with strips on M4 and M6 only and a
-  checkpoint before detailed routing, was started at commit d5b9028; a
-  sign-off run of its result is the next step.
+  (48.9 GB) in its 7th. A fourth run, with strips on M4 and M6 only,
+  reached one router marker after 3 h 10 min of routing and was stopped,
+  since its remaining passes would have outlasted the session; its
+  checkpoint before detailed routing (`6_eco2_placed.odb`) is routed again
+  by `make top-eco2-route`. A sign-off run of the routed result is the next
+  step.
 * `scan_out` keeps a check in the functional modes with a nominal 5% of the
   core period outside (was 25%): the tester samples it only in shift, at
   200 MHz, where it keeps a quarter of the shift period.
