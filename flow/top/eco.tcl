@@ -20,6 +20,7 @@ set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "rout
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/top/clamps.tcl
+source $::env(FLOW_DIR)/top/eco_hold_buffers.tcl
 open_checkpoint $::env(BUILD_DIR)/[expr {$resume ? "${eco_out}_placed" : $eco_from}].odb
 set views $::env(VIEWS_DIR)
 set ram_lib $kit/lib/NLDM/fakeram_256x64.lib
@@ -336,6 +337,8 @@ proc eco_round3_repairs {eco_spef} {
   read_constraints $::env(TOP_SDC) func
   repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_passes 10
   read_routed_spef $::env(BUILD_DIR)/$eco_spef
+  # hold buffers on the paths that still miss setup, where hold keeps its margin without them (eco_hold_buffers.tcl)
+  if {[llength [hold_buffers_on_setup_paths 5.0 1]]} { refresh_parasitics $eco_spef }
   size_for_slew $eco_spef
   refresh_parasitics $eco_spef
   repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_passes 10
