@@ -272,5 +272,37 @@ Every hold path through the two buffers keeps 28.1 ps at FF. The procedure
 in ``flow/top/eco_hold_buffers.tcl``, tried there, took one of them out:
 the enable went from -46.3 to -39.3 ps (sizing had reached -22.5 ps without
 it), and hold at ``skid_keep[6]`` from 28.1 to 12.7 ps. Round 3
-(``make top-eco3``) is to call it; that call is not yet in ``eco.tcl``,
-since round 2's session was reading that script.
+(``make top-eco3``) calls it after its first sizing (commit c19e422; not
+run yet).
+
+Fifth run: the checkpoint routed
+--------------------------------
+
+``make top-eco2-route TOP_THREADS=14`` (``ECO_RESUME=route``, scripts of
+commit c19e422) read the fourth run's ``6_eco2_placed.odb``, put the
+keep-off strips on M4 and M6 (x 155.400 to 155.520 um, y 110.970 to
+465.210 um) and routed it, alone on the machine. The router's markers
+repeated the fourth run's pass for pass: 7,955, 980, 740, 67, 28, 21, 21,
+13 (stubborn tiles, 7th pass), 4, 3, then 1 from the 19th pass to its last,
+the 60th. Routing took 3 h 59 min (14,769 s for the stage; peak memory
+27.9 GB, lower than the fourth run's 32.7 GB).
+
+The one marker left is an M4 spacing marker between a wire end of
+``eco2_net_129203`` at x 155.363 um and the keep-off strip's edge at
+155.400 um (``reports/6_eco2_drc.rpt``): it is against the strip, which the
+stage takes away before it writes the database, and 157 nm from the notch's
+own obstruction at 155.520 um. Whether the written database is clean is for
+sign-off's ``routing`` check to say.
+
+The stage's own timing on a fresh extraction (``6_eco2.spef``):
+
+.. code-block:: text
+
+   detailed route: 1 violations
+   check_supplies: every supply pin is connected
+   timing after the ECO, func: setup WNS -21.9 ps, TNS -21.9 ps at SS, hold WNS -12.0 ps, TNS -12.3 ps at FF
+   timing after the ECO, shift: setup WNS 2329.0 ps, TNS 0.0 ps at SS, hold WNS -12.0 ps, TNS -12.3 ps at FF
+   stage time: 14769.00 s wall, 27855248 kB peak memory
+
+That is within 1.1 ps of the first run's -23.0 and -11.9 ps, as its
+repairs are the same.

@@ -17,8 +17,8 @@ under the spine channel, tiles 4 to 7 up the left arm beside the trunk
 channel, and the top's logic and both SRAMs fill the elbow. Each tile
 (123.984 x 77.490 um, all 253 signal pins on its top edge) is the same
 hardened block, placed upright eight times. The picture is of run
-top-09-build after its timing ECO; `make top-route-picture` draws it from the
-current `final.gds`.
+top-10-eco2 (the second timing ECO round's fifth run, routed from its
+checkpoint); `make top-route-picture` draws it from the current `final.gds`.
 
 ## Status
 
