@@ -875,7 +875,8 @@ module kuching_dre_tb;
     #(10 * REG_PERIOD + RESET_PHASE);
     rst_n = 1'b1;
     checks_on = 1'b1;
-    note("reset released");
+    $asserton;
+    note("reset released; the design's assertions judged from here");
   endtask
 
   task automatic check_reset_values(input string what);
@@ -1611,6 +1612,14 @@ module kuching_dre_tb;
     #(WATCHDOG_CYCLES * clk_period);
     abort_run($sformatf("watchdog: run exceeded %0d clk cycles", WATCHDOG_CYCLES));
   end
+
+  // No assertion of the design is judged before the first reset is released (start_engine)
+  // A simulator that starts every register at a random value can give a tile's rst_n, which comes from top registers,
+  // a short low and a release within the first three clock edges, before the top's own reset has reached those
+  // registers; the tile's assertions then armed on that pulse and judged random state (sign-off run 05's gate-level
+  // simulation of the final netlist, seed 2: "ts_valid given with no mapping vector waiting" at 2 ns). From the release
+  // on, every assertion is judged, across later resets too.
+  initial $assertoff;
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
