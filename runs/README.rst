@@ -220,3 +220,11 @@ Overflow is from global routing.
      - 3 router markers at the notch's edge
      - not run
      - not measured
+   * - top-10-eco2 (fifth run: the fourth run's checkpoint routed; sign-off in signoff-top-05)
+     - The same round's repairs, routed from ``6_eco2_placed.odb`` with keep-off strips on M4 and M6 (``make top-eco2-route``), final stage and GDS
+     - -21.9 ps (flow, extracted, func, SS); -24.4 ps (sign-off, func, SS)
+     - -21.9 ps; -26.4 ps (sign-off)
+     - -12.0 ps (flow, extracted, FF); -12.1 ps (sign-off, FF)
+     - 1 router marker, against the keep-off strip that the stage removes; sign-off's routing check reads 0 violations
+     - DRC items pass; LVS passes
+     - 53,757 cells without fill and taps
