@@ -99,7 +99,26 @@ What changed against run 04
 
 Beside it, on the same final netlist and database: the channel, grid-row,
 clamp, UPF and SLVT (4.8%) checks, ``make scan-sim`` (47 of 47 chains),
-``make xcheck-netlist`` and ``make power-sim-netlist`` passed.
+``make xcheck-netlist`` and ``make power-sim-netlist`` passed. After it,
+``make flat-sta`` on this run's data and the tile's sign-off run 05 (7
+sessions of 4.5 GB at most; the six mode sessions took 2,116 s) failed:
+
+.. code-block:: text
+
+   mode       corner  setup WNS  setup TNS  hold WNS  hold TNS
+   func       SS      -24.4      -26.4      7.3       0.0
+   func       FF      179.2      0.0        -4.1      -30.5
+   tiles_off  SS      -24.4      -26.4      13.7      0.0
+   tiles_off  FF      179.2      0.0        4.6       0.0
+   shift      SS      1858.5     0.0        7.3       0.0
+   shift      FF      2094.2     0.0        -4.1      -30.5
+
+Setup is the skid gate's enable, as at the top alone. The flat hold miss runs
+from ``u_spine_h.tile_ts_state[8]`` into ``u_tile_1/ts_state_q[3]``, which the
+top alone passes on the tile's views (the flow's final report reads +4.0 ps
+on the like path into tile 3); the -12.1 ps that the top alone reads into tile
+6's scan input does not show flat. Hold inside each tile is +1.1 ps, as the
+tile alone.
 
 Verdict: ``SIGNOFF FAIL kuching_dre (not signed off)``, 24 checks passed;
 failed ``gatesim`` (fixed in the bench since), ``routing`` and ``clocks``

@@ -136,7 +136,7 @@ that the row names (run top-09-build and sign-off run 04, scripts of commit
 | Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (runs tile-10-resize and top-09-build after its timing ECO); `make xcheck-netlist` on run top-10-eco2 |
 | Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists | `make power-sim` (runs tile-10-resize and top-09-build after its timing ECO); `make power-sim-netlist` on run top-10-eco2 |
 | UPF for both domains, read by a tool | read by OpenROAD; the check traces each clamp's enable back to `iso_n`; passes on the top's `final.odb` of run top-10-eco2 | `make upf-check`, its test with seven broken copies |
-| Flat timing of the whole design | fails on sign-off run 04's data: setup -168.1 ps in func at SS and hold -30.7 ps at FF (both on port paths, whose budgets then counted from a mean over the tiles' registers too; register to register, setup -131.9 ps as at the top alone). With the top's reference pins, in func: setup -131.9 ps at SS (the composition paths, as at the top alone) and hold -27.7 ps at FF (TNS -1,693.2 ps), into the tiles' inputs (`u_tile_1/ts_state[2]`), which the old tile views hid. Hold inside each of the eight tiles +1.1 ps, as the tile alone | `make flat-sta` on tile sign-off run 05's and top sign-off run 04's data (this session), then with the reference change in func (`scripts/flat_sta.py --modes func`, and the baseline of `make flat-sta-test`) |
+| Flat timing of the whole design | fails on sign-off run 05's data (run top-10-eco2): setup -24.4 ps at SS in func and tiles_off (TNS -26.4 ps, the skid gate's enable, as at the top alone), hold -4.1 ps at FF in func and shift (TNS -30.5 ps) from `u_spine_h.tile_ts_state[8]` into `u_tile_1/ts_state_q[3]`, which the top alone passes on the tile's views; the -12.1 ps that the top alone reads into tile 6's scan input does not show flat. Hold inside each of the eight tiles +1.1 ps, as the tile alone. On run 04's data: setup -131.9 ps, hold -27.7 ps | `make flat-sta` on tile sign-off run 05's and top sign-off run 05's data |
 | Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage at both levels (tile run 05, top run 03) |
 | Mutants 26 of 30, 14 of 20 in control logic | tile 29 and 20, top 26 and 17; every survivor argued equivalent in the bench documents | `signoff --only mutants` at both levels after commit 9850535 (the top's figures equal run 03's) |
 
