@@ -167,9 +167,9 @@ top-eco2-route:
 	$(TOP_ENV) ECO_ROUND=2 ECO_RESUME=route $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_eco2_route.log flow/top/eco.tcl
 
 # a third round on the second's routed database and extraction: the second round's generic repairs, no named edit
-# Not run yet; the final stage reads it with TOP_FINAL_FROM = 6_eco3.
+# The final stage reads it with TOP_FINAL_FROM = 6_eco3.
 $(K)/6_eco3.md5: FORCE $(K)/6_eco2.odb
-	$(call stamp,$(K)/6_eco2.odb $(K)/6_eco2.spef $(K)/reports/6_eco2_drc.rpt $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl,$(ASAP7_VTS))
+	$(call stamp,$(K)/6_eco2.odb $(K)/6_eco2.spef $(K)/reports/6_eco2_drc.rpt $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl flow/top/eco_hold_buffers.tcl,$(ASAP7_VTS))
 
 $(K)/6_eco3.odb: $(K)/6_eco3.md5
 	@echo "== top ECO, round 3"

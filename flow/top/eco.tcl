@@ -329,11 +329,79 @@ proc eco_round2_edits {eco_spef} {
   puts "eco: $pins pins over the slew limit at SS before routing, drivers: $drivers"
 }
 
-# round 3: round 2's generic repairs on its routed result, with no named edit
+# round 3: two named edits on round 2's routed result, then round 2's generic repairs
 # Setup by sizing and Vt swaps only, drivers sized for slew, and sizing again; the hold repair follows as in round 2.
+
+# the skid gate's enable (sign-off run 05: -24.4 ps at SS on u_axis_in.u_skid_gate.u_icg_bay_0/ENA)
+# A probe session on round 2's result, with its extraction: the three copies of the gate are ICGx1 in RVT, whose setup
+# time is 76.2 ps at the enable's 131 ps edge; the same cell in LVT took the worst copy from -21.9 to -4.3 ps, in SLVT to
+# -0.7 ps (the kit's Vt flavours share one layout, so the wires stay). Every bit of s_axis_tkeep passes two hold buffers
+# of round 1 ahead of its input buffer, about 40 ps at SS; the skid and beat registers' branches behind the input buffer
+# have hold buffers of their own, and the hold repair after these edits puts back what their hold needs (the probe read
+# skid_keep[3] D at -7.8 ps at FF with them out, on estimates). Taking the buffers off one bit alone gained 0.8 ps: the
+# next bit's path then binds. So every hold buffer in the enables' fan-in comes out.
+proc round3_skid_gate_edits {} {
+  set gates [get_cells -quiet u_axis_in.u_skid_gate.u_icg*]
+  if {![llength $gates]} { puts "eco: no skid gate copies in this database; the edit is left out"; return }
+  foreach gate $gates {
+    puts "eco: [get_full_name $gate] [get_name [get_lib_cells -of_objects $gate]] -> ICGx1_ASAP7_75t_SL"
+    replace_cell $gate ICGx1_ASAP7_75t_SL
+  }
+  set enables [lmap gate $gates { get_pins [get_full_name $gate]/ENA }]
+  set buffers {}
+  foreach inst [all_fanin -to $enables -flat -only_cells] {
+    set name [get_full_name $inst]
+    if {![regexp {^hold[0-9]+$} $name]} continue
+    if {![get_property [get_lib_cells -of_objects $inst] is_buffer]} continue
+    lappend buffers $name
+  }
+  # never with an empty list: remove_buffers with no argument strips every buffer, the clock tree's too
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+    puts "eco: [llength $buffers] hold buffers out of the skid gate's enable fan-in: $buffers"
+  } else {
+    puts "eco: no hold buffer in the skid gate's enable fan-in"
+  }
+}
+
+# hold at FF from scan_in[38] into u_tile_6/scan_in[1] (sign-off run 05: -12.1 ps in func and shift)
+# The port's hold buffer hold29404 drives wire10585 (BUFx12f), whose 33 fF wire to the tile edges the pin at 228 ps. A
+# hold buffer behind that wire would drive it alone, so two BUFx2 in RVT (about 15 ps each at FF) go between the two
+# buffers at the port instead, where the long wire keeps its strong driver; the path has 432 ps of setup at SS in func.
+proc round3_scan_hold_edit {} {
+  if {![named_cells_exist {hold29404 wire10585}]} return
+  set net [get_nets -of_objects [get_pins hold29404/Y]]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_inst [get_cells hold29404]] getLocation] x y
+  foreach k {1 2} {
+    incr ::eco_buffers
+    insert_buffer -net $net -load_pins [get_pins wire10585/A] -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco3_buf_$::eco_buffers -net_name eco3_net_$::eco_buffers
+    # the tool appends a number to the names given, so the next net is found from the load pin
+    set net [get_nets -of_objects [get_pins wire10585/A]]
+  }
+  puts "eco: two BUFx2_ASAP7_75t_R between hold29404 and wire10585"
+}
+
+proc report_skid_enables {label} {
+  read_constraints $::env(TOP_SDC) func
+  set slacks {}
+  foreach pin [get_pins -quiet u_axis_in.u_skid_gate.u_icg*/ENA] {
+    lappend slacks "[get_full_name $pin] [format %.1f [get_property $pin slack_max]]"
+  }
+  puts "eco: skid gate enables' setup slack, $label: [join $slacks {, }] ps"
+}
+
 proc eco_round3_repairs {eco_spef} {
   refresh_parasitics $eco_spef
   report_slack "round 3, on round 2's extraction"
+  report_skid_enables "before the edits"
+  round3_skid_gate_edits
+  round3_scan_hold_edit
+  refresh_parasitics $eco_spef
+  report_skid_enables "after the edits"
+  report_slack "after round 3's named edits"
   read_constraints $::env(TOP_SDC) func
   repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_passes 10
   read_routed_spef $::env(BUILD_DIR)/$eco_spef
@@ -345,6 +413,23 @@ proc eco_round3_repairs {eco_spef} {
   read_routed_spef $::env(BUILD_DIR)/$eco_spef
   lassign [slew_violator_drivers] pins drivers
   puts "eco: $pins pins over the slew limit at SS before routing, drivers: $drivers"
+}
+
+# round 3: 10 ps more hold uncertainty where a tile captures, in this session only
+# Flat timing of sign-off run 05's data read hold -4.1 ps at FF into u_tile_1's ts_state register, which the top alone
+# passes on the tile's views, and the two disagree at the tiles' pins by 8 to 16 ps (not traced); the closing notes of
+# the sign-off tool found hold inside a block 4 to 6 ps worse flat than alone. A pin's simple uncertainty replaces the
+# clock's (8 ps for hold in the SDC) for the registers behind it, so 18 ps on each tile's clock pin gives the hold repair
+# 10 ps more at the tiles' inputs, and the 5 ps margin of the repair comes on top. Sign-off reads the SDC unchanged.
+proc tile_capture_hold_margin {} {
+  set clocks [get_pins -quiet u_tile_*/clk]
+  if {[llength $clocks] != 8} { error "eco: found [llength $clocks] tile clock pins, not 8" }
+  set inputs [get_pins -quiet u_tile_*/* -filter "direction == input"]
+  set before [tcl::mathfunc::min {*}[lmap pin $inputs { set v [get_property $pin slack_min]; expr {$v eq "INF" ? 1e9 : $v} }]]
+  set_clock_uncertainty -hold 18 $clocks
+  set after [tcl::mathfunc::min {*}[lmap pin $inputs { set v [get_property $pin slack_min]; expr {$v eq "INF" ? 1e9 : $v} }]]
+  puts [format "eco: hold uncertainty 18 ps at the tiles' clock pins: worst hold at a tile input %.1f -> %.1f ps" $before $after]
+  if {$after > $before - 5.0} { error [format "eco: the tiles' hold uncertainty did not take (%.1f -> %.1f ps)" $before $after] }
 }
 
 # hold with the test controls free, in passes while each gains
@@ -422,7 +507,9 @@ if {$round == 1} {
   read_constraints $::env(TOP_SDC) flow
   unset_case_analysis [get_ports {scan_en test_mode}]
   refresh_parasitics $eco_spef
+  if {$round == 3} { tile_capture_hold_margin }
   repair_hold_passes
+  if {$round == 3} { unset_clock_uncertainty -hold [get_pins u_tile_*/clk] }
   hold_tile_outputs 0
   restore_clamp_inputs
   read_constraints $::env(TOP_SDC) func
