@@ -349,7 +349,7 @@ proc round3_skid_gate_edits {} {
   }
   set enables [lmap gate $gates { get_pins [get_full_name $gate]/ENA }]
   set buffers {}
-  foreach inst [all_fanin -to $enables -flat -only_cells] {
+  foreach inst [get_fanin -to $enables -flat -only_cells] {
     set name [get_full_name $inst]
     if {![regexp {^hold[0-9]+$} $name]} continue
     if {![get_property [get_lib_cells -of_objects $inst] is_buffer]} continue
