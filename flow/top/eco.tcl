@@ -340,13 +340,16 @@ proc eco_round2_edits {eco_spef} {
 # have hold buffers of their own, and the hold repair after these edits puts back what their hold needs (the probe read
 # skid_keep[3] D at -7.8 ps at FF with them out, on estimates). Taking the buffers off one bit alone gained 0.8 ps: the
 # next bit's path then binds. So every hold buffer in the enables' fan-in comes out.
-proc round3_skid_gate_edits {} {
+proc round3_skid_gate_edits {eco_spef} {
   set gates [get_cells -quiet u_axis_in.u_skid_gate.u_icg*]
   if {![llength $gates]} { puts "eco: no skid gate copies in this database; the edit is left out"; return }
   foreach gate $gates {
     puts "eco: [get_full_name $gate] [get_name [get_lib_cells -of_objects $gate]] -> ICGx1_ASAP7_75t_SL"
     replace_cell $gate ICGx1_ASAP7_75t_SL
   }
+  # the first start of this round stopped in remove_buffers with EST-0104 (inconsistent parasitics state) right after
+  # the swaps; estimates made again after an edit by hand cleared the same stop in round 2
+  refresh_parasitics $eco_spef
   set enables [lmap gate $gates { get_pins [get_full_name $gate]/ENA }]
   set buffers {}
   foreach inst [get_fanin -to $enables -flat -only_cells] {
@@ -397,7 +400,8 @@ proc eco_round3_repairs {eco_spef} {
   refresh_parasitics $eco_spef
   report_slack "round 3, on round 2's extraction"
   report_skid_enables "before the edits"
-  round3_skid_gate_edits
+  round3_skid_gate_edits $eco_spef
+  refresh_parasitics $eco_spef
   round3_scan_hold_edit
   refresh_parasitics $eco_spef
   report_skid_enables "after the edits"
