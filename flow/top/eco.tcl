@@ -358,12 +358,37 @@ proc round3_skid_gate_edits {eco_spef} {
     if {![get_property [get_lib_cells -of_objects $inst] is_buffer]} continue
     lappend buffers $name
   }
-  # never with an empty list: remove_buffers with no argument strips every buffer, the clock tree's too
   if {[llength $buffers]} {
-    remove_buffers {*}$buffers
+    bypass_buffers $buffers
     puts "eco: [llength $buffers] hold buffers out of the skid gate's enable fan-in: $buffers"
   } else {
     puts "eco: no hold buffer in the skid gate's enable fan-in"
+  }
+}
+
+# take buffers out by hand: each load of a buffer's output moves to its input net, then the buffer and its net go
+# remove_buffers stopped here with GRT-0703 (no routing segment at the pin's position) once the incremental global
+# route had read the routed wires: it timed the merged net on the port net's old wire. Pins moved by hand only mark
+# the nets for the global router, as round 2's clock pin did, and the nets lose their wires below.
+proc bypass_buffers {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no buffer $name to take out" }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} { error "eco: buffer $name has an open pin" }
+    if {[llength [$out_net getBTerms]]} { error "eco: buffer $name drives a port; it stays" }
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { $iterm disconnect }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
   }
 }
 

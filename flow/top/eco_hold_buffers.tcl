@@ -60,8 +60,8 @@ proc hold_buffers_on_setup_paths {margin apply} {
   }
   read_constraints $::env(TOP_SDC) func
   if {$apply && [llength $removed]} {
-    # never with an empty list: remove_buffers with no argument strips every buffer, the clock tree's too
-    remove_buffers {*}$removed
+    # by hand (bypass_buffers in eco.tcl): remove_buffers stopped with GRT-0703 under the incremental global route
+    bypass_buffers $removed
     puts "eco: [llength $removed] hold buffers removed: $removed"
   }
   return $removed
