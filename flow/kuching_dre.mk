@@ -180,12 +180,13 @@ $(K)/6_eco3.odb: $(K)/6_eco3.md5
 	  echo "top ECO round 3: attempt $$attempt stopped on a pin without access, named in 6_eco3_access.txt"; \
 	done; echo "top ECO round 3: five attempts stopped on pins without access"; exit 1
 
-# extracted timing, netlist and DEF, from the second timing ECO round's database, or an earlier one with
-# TOP_FINAL_FROM = 6_eco or 6_grid
+# extracted timing, netlist and DEF, from the third timing ECO round's database, or an earlier one with
+# TOP_FINAL_FROM = 6_eco2, 6_eco or 6_grid
 # On run top-09-build the first round took hold from -55.8 to -3.5 ps and setup from -122.0 to -131.9 ps (its new
 # buffers' nets routed longer than estimated); its database is the one that sign-off run 04 judged. The second round's
-# first run read -23.0 ps and -11.9 ps routed and extracted (run top-10-eco2).
-TOP_FINAL_FROM ?= 6_eco2
+# routed result (run top-10-eco2) is the one that sign-off run 05 judged: setup -24.4 ps, hold -12.1 ps. The third
+# round is run top-11-eco3.
+TOP_FINAL_FROM ?= 6_eco3
 $(K)/final.md5: FORCE $(K)/$(TOP_FINAL_FROM).odb
 	$(call stamp,$(K)/$(TOP_FINAL_FROM).odb $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/final.tcl,$(ASAP7_VTS) from=$(TOP_FINAL_FROM))
 
