@@ -117,3 +117,25 @@ The fourth start's log (``logs/6_eco3_1.log``):
 (The line "after round 2's repairs" is the label that rounds 2 and 3 share.)
 The hold-buffer procedure found no setup-failing path through a hold buffer
 after the edits. Round 2 took the wires off 277 nets; this round 157.
+
+Routing and the stage's timing
+------------------------------
+
+The router (keep-off strips on M4 and M6 along the notch, as in round 2)
+read 1,455 markers after its 0th pass, then 333, 320, 9, and 1 from the 4th
+pass to the 31st; the 32nd (stubborn tiles) left none. Detailed routing took
+1 h 48 min (round 2's fifth run: 3 h 59 min from 7,955 markers), peak
+33.1 GB; the whole stage 7,627 s. The stage's own timing on a fresh
+extraction (``6_eco3.spef``):
+
+.. code-block:: text
+
+   detailed route: 0 violations
+   check_supplies: every supply pin is connected
+   timing after the ECO, func: setup WNS 13.4 ps, TNS 0.0 ps at SS, hold WNS 4.5 ps, TNS 0.0 ps at FF
+   timing after the ECO, shift: setup WNS 2328.8 ps, TNS 0.0 ps at SS, hold WNS 4.5 ps, TNS 0.0 ps at FF
+   stage time: 7627.22 s wall, 33869176 kB peak memory
+
+The final stage (``make top-final TOP_FINAL_FROM=6_eco3``, now the default)
+wrote the netlist, DEF, SPEF and the GDS with the tile merged, and the
+whole top sign-off run 06 followed on them.
