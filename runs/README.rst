@@ -228,3 +228,11 @@ Overflow is from global routing.
      - 1 router marker, against the keep-off strip that the stage removes; sign-off's routing check reads 0 violations
      - DRC items pass; LVS passes
      - 53,757 cells without fill and taps
+   * - top-11-eco3 (third ECO round; sign-off in signoff-top-06 and 07)
+     - ECO round 3 on round 2's routed result: the skid gate's clock-gate copies in SLVT, 21 hold buffers out of their enables' fan-in, two buffers ahead of ``scan_in[38]``'s wire buffer, sizing, hold repair with 10 ps more at the tiles' clock pins; routed (0 markers), final stage and GDS
+     - +13.4 ps (flow, extracted, func, SS); +13.4 ps (sign-off, func, SS)
+     - 0
+     - +4.5 ps (flow, extracted, FF); +4.5 ps (sign-off, FF)
+     - 0 router markers; sign-off's routing check reads 0 violations
+     - DRC items pass; LVS passes
+     - 53,882 cells without fill and taps
