@@ -356,22 +356,22 @@ the chip. The supply pins are the block's M9 straps.
      - Standard cells
    * - VDD
      - 11
-     - 100 on M9
+     - 112 on M9
      - 0
      - 2
-     - 48,532
+     - 53,872
    * - VDD_SW
      - 19
-     - 99 on M9
+     - 137 on M9
      - 8
      - 0
      - 0
    * - VSS
      - 17
-     - 100 on M9
+     - 148 on M9
      - 8
      - 2
-     - 48,532
+     - 53,872
 
 .. supply table end
 

@@ -122,8 +122,9 @@ sign-off (`SIGNOFF PASS`, runs 05 and 06), the top's flow to a merged GDS
 with the clock distribution along the L, the grid ECO and three timing ECO
 rounds, the top's sign-off (`SIGNOFF PASS`, run 07, on run top-11-eco3),
 flat timing of both levels on that data, the hand-off views (`make handoff`,
-not rebuilt on run top-11-eco3 in this session) and integration notes
-(`doc/integration.rst`), and the project's own checks (flat timing, scan
+written from run top-11-eco3's and tile-10-resize's databases, 29 files) and
+integration notes (`doc/integration.rst`, its pin, supply and bump tables
+regenerated from run top-11-eco3's `final.odb`), and the project's own checks (flat timing, scan
 shift, four-state reset and power-down simulations, UPF read-back, clamps,
 SLVT share, utilization, channels, the grid's row reach and the top's static
 drop), each seen to fail on a bad input.
