@@ -1,4 +1,5 @@
-# Tile ECO, second step: upsize the drivers of slow transitions that a Vt swap cannot speed, and route their nets again
+# Tile ECO, second step: speed the clock of late port registers, upsize or split the drivers of slow transitions that
+# a Vt swap cannot speed, and route their nets again
 
 # The first step (eco.tcl) swaps Vts only, which keeps every wire. A driver that is already SLVT can only grow: sign-off
 # read 8 pins at SS over the kit's 320 ps on one net that a SLVT BUFx6f drives to 27 loads (signoff-tile-03). A bigger
@@ -17,6 +18,104 @@ set block [ord::get_db_block]
 # time on the routed tile's extraction: the first step changed no wire
 source $::env(FLOW_DIR)/common/extract.tcl
 read_routed_spef $::env(BUILD_DIR)/7_route.spef
+
+# clock buffers of late port registers to SLVT
+# Routed on M2 to M5, the tree that was built on M2 to M6 estimates reached 52 of the 6856 port registers more than 5%
+# of the period after their mean at SS (sign-off run 08: 46.1 ps against 44.4). The late ones hang below the five
+# delay buffers of the clk_regs branch and in the gated group 3 of the mark store. A Vt swap keeps every outline and
+# wire, so the late registers' leaf buffers go to SLVT first, then their parents, a level for each round, until every
+# port register is within CLOCK_SKEW_AIM_PS of the mean.
+set clock_skew_aim_ps 36.0
+
+# registers that an input port reaches forward, or that reach an output port, through logic only
+proc port_registers {block} {
+  set regs [dict create]
+  set seen [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set dir [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]
+    set stack [list $net]
+    while {[llength $stack]} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if {[dict exists $seen $dir,[$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      dict set seen $dir,[$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {($dir eq "forward") != [$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          # a clock gate is part of the tree, not a port register
+          if {![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+            dict set regs [$inst getName] $inst
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL"} continue
+          if {$dir eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} { lappend stack [$other getNet] }
+        }
+      }
+    }
+  }
+  return $regs
+}
+
+# latest rising arrival at a pin, over the corners, in ps
+proc rise_arrival_ps {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} { error "resize: no clock arrival at [get_full_name $pin]" }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# the cell that drives an instance pin's net
+proc driver_of {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} { error "resize: [get_full_name $pin] has [llength $driver] drivers" }
+  return [get_cells -of_objects $driver]
+}
+
+set port_regs [port_registers $block]
+set clock_pins {}
+dict for {name inst} $port_regs {
+  set pin [get_pins -quiet $name/CLK]
+  if {[llength $pin] != 1} { error "resize: port register $name has no CLK pin" }
+  lappend clock_pins $pin
+}
+set swapped {}
+for {set round 0} {$round < 4} {incr round} {
+  # the worst slack brings arrivals up to date after the swaps
+  sta::worst_slack -max
+  set arrivals {}
+  foreach pin $clock_pins { lappend arrivals [rise_arrival_ps $pin] }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set late {}
+  foreach pin $clock_pins time $arrivals { if {$time - $mean > $clock_skew_aim_ps} { lappend late $pin } }
+  puts [format "resize: clock round %d, %d port registers, mean %.1f ps, latest %+.1f ps, earliest %+.1f ps, %d over %+.1f ps" \
+    $round [llength $clock_pins] $mean [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] \
+    [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [llength $late] $clock_skew_aim_ps]
+  if {![llength $late] || $round == 3} break
+  # the buffer $round levels above each late register, skipping clock gates
+  set to_swap [dict create]
+  foreach pin $late {
+    set cell [driver_of $pin]
+    for {set level 0} {$level < $round} {incr level} {
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set cell [driver_of [lindex $input 0]]
+    }
+    dict set to_swap [get_full_name $cell] $cell
+  }
+  dict for {name cell} $to_swap {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF\S+)_ASAP7_75t_(L|R)$} $master -> base]} { puts "resize: clock cell $name ($master) left"; continue }
+    replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+    lappend swapped $name
+  }
+  puts "resize: clock round $round swapped [dict size $to_swap] buffers to SLVT"
+}
+puts "resize: [llength $swapped] clock buffers swapped to SLVT"
+if {[llength $late]} { puts "resize: [llength $late] port registers still over $clock_skew_aim_ps ps after the mean" }
 
 # drivers of pins within 20 ps of the kit's limit, already at the fastest Vt
 set_max_transition 300 [current_design]
@@ -58,8 +157,10 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [cell_sta
 
 global_route -start_incremental
 set resized {}
+set split {}
 dict for {name master} $drivers {
   set to [bigger $master]
+  if {$to eq "" && $master eq "BUFx24_ASAP7_75t_SL"} { lappend split $name; continue }
   if {$to eq ""} { puts "resize: $name ($master) is not a SLVT buffer or inverter, or has no bigger size: left"; continue }
   set lib_cell [get_lib_cells -quiet */$to]
   if {![llength $lib_cell]} { puts "resize: no cell $to for $name: left"; continue }
@@ -68,11 +169,57 @@ dict for {name master} $drivers {
   puts "resize: $name from $master to $to"
 }
 
+# split the loads of a driver that is already the biggest buffer
+# Sign-off run 08 read 27 loads of net2859 at up to 0.367 ns at SS: a SLVT BUFx24 drives them over a 30 by 28 um
+# patch on M2 to M5, and the wire's resistance, not the driver, sets the slew. The loads are cut in halves along the
+# wider side of their box until each group has at most 8, and a SLVT BUFx6f at each group's centre drives it from the
+# old net, which keeps only the new buffers.
+proc load_groups {iterms} {
+  if {[llength $iterms] <= 8} { return [list $iterms] }
+  set xs {}; set ys {}
+  foreach iterm $iterms { lassign [$iterm getAvgXY] ok x y; lappend xs $x; lappend ys $y }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set keyed {}
+  foreach iterm $iterms { lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm] }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+set split_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set split_cells 0
+foreach name $split {
+  set driver [$block findInst $name]
+  set net [[$driver findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+  set group_index 0
+  foreach group [load_groups $loads] {
+    set new_net [odb::dbNet_create $block split_${group_index}_[$net getName]]
+    set buffer [odb::dbInst_create $block $split_master split_${group_index}_$name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    set sx 0; set sy 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok x y
+      incr sx $x; incr sy $y
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr group_index
+    incr split_cells
+  }
+  puts "resize: $name ([$net getName], [llength $loads] loads) split over $group_index SLVT BUFx6f"
+}
+global_connect
+
 # legalize the resized cells only
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict get $cells_before [$inst getName]] eq [cell_state $inst]} {
+  if {[dict exists $cells_before [$inst getName]] && [dict get $cells_before [$inst getName]] eq [cell_state $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -89,7 +236,7 @@ proc take_wires {net} {
 }
 set touched 0
 foreach inst [$block getInsts] {
-  if {[dict get $cells_before [$inst getName]] eq [cell_state $inst]} continue
+  if {[dict exists $cells_before [$inst getName]] && [dict get $cells_before [$inst getName]] eq [cell_state $inst]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} { incr touched [take_wires [$iterm getNet]] }
   }
@@ -127,7 +274,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "resize: [llength $resized] cells resized, wires taken off $touched nets, $se_nets of them nets of SE pins"
+puts "resize: [llength $resized] cells resized, $split_cells buffers added by splits, wires taken off $touched nets, $se_nets of them nets of SE pins"
 global_route -end_incremental -congestion_report_file $reports/7_resize_congestion.rpt
 
 # route in detail
