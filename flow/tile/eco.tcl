@@ -25,7 +25,8 @@ report_slack "before the ECO"
 # The tree stage builds every clock buffer in LVT. An earlier version of the hold step below took the first cells of a
 # hold path, which are the launch clock's buffers, and slowed some of them to RVT on one branch and not on another (90
 # in the resized tile); the flow read the tile's hold at -4.9 ps after such a round (run tile-10-resize). Clock buffers
-# are now set back to LVT and never swapped.
+# in RVT are now set back to LVT, and this step never swaps one. SLVT clock buffers are kept: the resize stage puts the
+# buffers above late port registers in SLVT, and this step, run again after it, set its 13 back in a first try.
 set ::clock_cells [dict create]
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -44,7 +45,7 @@ dict for {name master} $::clock_cells {
   if {[string first \\ $name] < 0 && [string first \[ $name] >= 0} continue
   incr clock_count
   if {[regexp {^ICG} $master]} continue
-  if {[regexp {^(\S+)_ASAP7_75t_(R|SL)$} $master -> base]} {
+  if {[regexp {^(\S+)_ASAP7_75t_R$} $master -> base]} {
     replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_ASAP7_75t_L] 0]
     incr restored_clock
   }
