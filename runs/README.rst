@@ -196,6 +196,14 @@ Overflow is from global routing.
      - 0
      - 0 router violations; DRC and LVS pass
      - 30,444 cells, 5,161.4 um2
+   * - tile-13-skew
+     - Resize stage again on run tile-12-m5's Vt ECO database: clock buffers above late port registers to SLVT, two BUFx24 nets split over BUFx6f; second Vt ECO, hold ECO (213 cells), GDS (tile sign-off run 09: PASS, 27 passed)
+     - +13.4 ps (sign-off, func, SS)
+     - 0
+     - +7.2 ps (sign-off, FF)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 30,433 cells, 5,161.2 um2
    * - top-07-grid
      - Grid ECO on run top-06-route's routed database, GDS (sign-off in signoff-top-03); timing ECO stopped
      - -125.4 ps (sign-off, func, SS)

@@ -1,16 +1,16 @@
 name,figure,value
-dre_tile,cell_area_um2,5161.41
+dre_tile,cell_area_um2,5161.19
 dre_tile,core_area_um2,9177
 dre_tile,die_area_um2,9607.52
 dre_tile,excepted_endpoints,0
 dre_tile,exceptions,4
-dre_tile,hold_slack_ns,0.007902
+dre_tile,hold_slack_ns,0.007223
 dre_tile,period_ns,0.888
-dre_tile,power_mw,10.1535
-dre_tile,setup_slack_ns,0.013295
+dre_tile,power_mw,10.1886
+dre_tile,setup_slack_ns,0.013358
 dre_tile,synth_cells,28238
 dre_tile,timed_endpoints,27694
-dre_tile,wire_length_um,220461
+dre_tile,wire_length_um,220560
 kuching_dre,bench_bytes_per_kcycle,8000
 kuching_dre,bench_cycles,20668
 kuching_dre,bench_gap_bytes_per_kcycle,7784

@@ -45,15 +45,18 @@ the last layout that passed at both levels in four ways:
   `bytes_per_kcycle` 7874 below 7990, `signoff --only faults`); every
   earlier top sign-off run reported it as not applicable.
 
-The tile of the current sources, routed on M2 to M5 with a new hold ECO
-stage (run tile-12-m5), is not signed off either: its sign-off run 08
-(scripts of commit e428f70) ends in `SIGNOFF FAIL dre_tile: 25 passed;
-failed: clocks, electrical`. Setup (+13.3 ps), hold (+7.9 ps), power
-(10.15 mW), drop, DRC, LVS and the function checks pass; 27 pins of one net
-exceed the 0.32 ns slew limit (worst 0.367 ns at FF), and port skew reads
-46.1 ps against 44.4 ps at SS. The tile routed on M2 to M6 (run
-tile-11-rebuild, the same layout as run tile-10-resize) passes (sign-off run
-07, `SIGNOFF PASS dre_tile: 27 passed`, on the full-rate workload).
+The tile of the current sources, routed on M2 to M5, is signed off: run
+tile-13-skew (scripts of commit 14dbfae) repairs the two items that failed in
+its sign-off run 08 on run tile-12-m5, and tile sign-off run 09 ends in
+`SIGNOFF PASS dre_tile: 27 passed`, and its release run 10
+(`--release`, against run 09's record) ends in `SIGNOFF PASS dre_tile: 28
+passed`. Port skew reads 33.4, 34.1 and 37.0 ps
+at SS, TT and FF against 44.4 ps (run 08: 46.1 ps at SS), since the clock
+buffers above the late port registers are now SLVT. Slew reads at most 0.319
+ns against 0.32 ns (run 08: 0.367 ns), since the loads of the two SLVT
+BUFx24 buffers are split over BUFx6f buffers. Setup is +13.4 ps, hold +7.2
+ps, power 10.19 mW and the static drop 0.102%. The top has not yet been
+built on this tile.
 
 The last layout that passed at both levels is the tile of run tile-10-resize
 (tile sign-off runs 05 and 06, the latter with `--release`; run
@@ -90,8 +93,8 @@ report, a review or a failing test, named in its commit.
 
 Each figure in the table names its run: the tile's come from run
 tile-10-resize (the same tile as run tile-11-rebuild) and its sign-off runs
-05 and 07, or from run tile-12-m5 and its sign-off run 08 where the row says
-so, the top's from run top-11-eco3 and its sign-off runs 06 and 07, or
+05 and 07, or from run tile-13-skew and its sign-off run 09 (or run
+tile-12-m5 and sign-off run 08) where the row says so, the top's from run top-11-eco3 and its sign-off runs 06 and 07, or
 from the earlier runs that the row names (run top-10-eco2 and sign-off run
 05, scripts of commit c19e422; run top-09-build and sign-off run 04, scripts
 of commit 0ac868a; run top-07-grid and sign-off run 03). Sign-off figures are
@@ -99,9 +102,9 @@ recorded in `runs/signoff.csv`, and each run has a record in `runs/`.
 
 | Target (specification) | Measured | Where it comes from |
 |---|---|---|
-| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile: setup +12.2 ps in func at SS, routed and extracted (runs tile-10-resize and tile-11-rebuild); +13.3 ps routed on M2 to M5 (run tile-12-m5, sign-off run 08). Top: -125.4 ps on 537 endpoints (run 03); -131.9 ps after ECO round 1 (sign-off run 04); -24.4 ps on 2 endpoints, the skid gate's enable, after round 2 (sign-off run 05); **+13.4 ps in func and tiles_off after round 3 (sign-off runs 06 and 07, run top-11-eco3; the flow's extraction also +13.4 ps)**, from `u_compose.gen_prefix[2]`'s gate enable register to `u_compose.pair_map[7]`; output setup +38.5 ps. Paths to and from the SRAMs are estimates: the kit's `fakeram_256x64` has one timing view, used at every corner with a 10% derate | tile sign-off runs 05, 07 and 08; top sign-off runs 03 to 07 (`runs/signoff-top-06.rst`) |
-| Hold at FF, 8 ps uncertainty | Tile: +1.08 ps (runs tile-10-resize and tile-11-rebuild); +7.9 ps after the hold ECO of run tile-12-m5. Top: -189.9 ps on 1,105 endpoints (run 03); -3.5 ps after ECO round 1 on the old tile views (sign-off run 04); -12.1 ps on 2 endpoints after round 2 (sign-off run 05); **+4.5 ps in every mode after round 3 (sign-off runs 06 and 07)**, `tbl_data[27]` to `u_regs.access_addr[0]`'s scan input; +8.8 ps at TT, +13.5 ps at SS. SRAM paths are estimates, as for setup | tile sign-off runs 05, 07 and 08; top sign-off runs 03 to 07 |
-| Clock: port registers within 5% of the period of the mean arrival, clock pin slew 60 ps at TT | Top: port skew of `clk` 149.9 ps and clock pin slew 212.7 ps in run 03; **30.4, 36.5 and 40.1 ps at SS, TT and FF (0 of 247 port registers over 44.4 ps), `reg_clk` 45.1 ps against 200 ps, clock pin slew 48.0 ps, every item of `clocks` passes (sign-off runs 06 and 07)** | top sign-off runs 03 to 07 |
+| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile: setup +12.2 ps in func at SS, routed and extracted (runs tile-10-resize and tile-11-rebuild); +13.4 ps routed on M2 to M5 (run tile-13-skew, sign-off run 09; +13.3 ps in run tile-12-m5, sign-off run 08). Top: -125.4 ps on 537 endpoints (run 03); -131.9 ps after ECO round 1 (sign-off run 04); -24.4 ps on 2 endpoints, the skid gate's enable, after round 2 (sign-off run 05); **+13.4 ps in func and tiles_off after round 3 (sign-off runs 06 and 07, run top-11-eco3; the flow's extraction also +13.4 ps)**, from `u_compose.gen_prefix[2]`'s gate enable register to `u_compose.pair_map[7]`; output setup +38.5 ps. Paths to and from the SRAMs are estimates: the kit's `fakeram_256x64` has one timing view, used at every corner with a 10% derate | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 03 to 07 (`runs/signoff-top-06.rst`) |
+| Hold at FF, 8 ps uncertainty | Tile: +1.08 ps (runs tile-10-resize and tile-11-rebuild); +7.9 ps after the hold ECO of run tile-12-m5, +7.2 ps in run tile-13-skew (sign-off run 09). Top: -189.9 ps on 1,105 endpoints (run 03); -3.5 ps after ECO round 1 on the old tile views (sign-off run 04); -12.1 ps on 2 endpoints after round 2 (sign-off run 05); **+4.5 ps in every mode after round 3 (sign-off runs 06 and 07)**, `tbl_data[27]` to `u_regs.access_addr[0]`'s scan input; +8.8 ps at TT, +13.5 ps at SS. SRAM paths are estimates, as for setup | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 03 to 07 |
+| Clock: port registers within 5% of the period of the mean arrival, clock pin slew 60 ps at TT | Tile: 33.4, 34.1 and 37.0 ps at SS, TT and FF against 44.4 ps (0 of 6,856 port registers over), clock pin slew 18.9 ps at TT (tile sign-off run 09; run 08 read 46.1 ps at SS). Top: port skew of `clk` 149.9 ps and clock pin slew 212.7 ps in run 03; **30.4, 36.5 and 40.1 ps at SS, TT and FF (0 of 247 port registers over 44.4 ps), `reg_clk` 45.1 ps against 200 ps, clock pin slew 48.0 ps, every item of `clocks` passes (sign-off runs 06 and 07)** | tile sign-off runs 08 and 09; top sign-off runs 03 to 07 |
 | Modes func, tiles_off, shift | Both levels timed by sign-off in every mode on extracted parasitics | as above |
 | Eight bytes per cycle (`bytes_per_kcycle` 8000) | 8000; the planted fault `slow_read_side` (one read cycle lost in 64) reads 7874 and fails the run | testbench run `workload`, sign-off bench check at both levels, `signoff --only faults` at commit 4085b39 |
 | Register port: address, write flag and data may trail `reg_req` by up to 2.0 ns | 280 accesses with the bus changing 1.93 ns after the request, every one of 32 `clk` phase bins met by writes and reads, all read back and `ERROR` 0; fails on the RTL before commit 9ba5c8f; not yet run on a netlist of the current sources | testbench run `regs+reg_timing` (`tb/README.rst`) |
@@ -112,7 +115,7 @@ recorded in `runs/signoff.csv`, and each run has a record in `runs/`.
 | SLVT at most 28% of cells | tile 3.2%, top 4.8% of the final netlists (fill and taps left out; top of run top-11-eco3) | `flow/common/cell_report.py` on both `final.v` |
 | Tile utilization 58% | 56.4% routed (5,173.2 um2 of cells and taps in 9,177 um2, run tile-10-resize), within the final band of 56 to 60% | floorplan check on the tile's `final.odb` (`scripts/check_floorplan.tcl`), also its pins, layers and 5 chains of 1,371 or 1,372 |
 | Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (run top-11-eco3) |
-| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.095% on VDD_SW, 0.098% on VSS at 10.05 mW on the full-rate run (tile sign-off run 07), 0.100% at 10.15 mW routed on M2 to M5 (run 08); 0.082% and 0.103% at 8.71 mW on the earlier workload (run 05). Top, with each tile at 8.71 mW, not yet judged at 10.05 mW (VDD_SW, which feeds only the tiles, scales to 1.38%; VSS was not judged): 1.455% on VDD, 1.196% on VDD_SW and 1.471% on VSS (10.2, 8.37 and 10.3 mV; every `ir` item passes) on run top-11-eco3, as on runs top-09-build and top-10-eco2, with each SRAM counted at 7.25 mW, an estimate from the kit's SRAM model (see Open); run 03 read 136.6% on VDD at rows that no M5 strap reached | tile sign-off runs 05 and 07; top sign-off runs 04 to 07 (`runs/signoff-top-06.rst`) |
+| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.095% on VDD_SW, 0.098% on VSS at 10.05 mW on the full-rate run (tile sign-off run 07), 0.100% at 10.15 mW routed on M2 to M5 (run 08), 0.101% on VDD_SW and 0.102% on VSS at 10.19 mW (run 09); 0.082% and 0.103% at 8.71 mW on the earlier workload (run 05). Top, with each tile at 8.71 mW, not yet judged at 10.05 mW (VDD_SW, which feeds only the tiles, scales to 1.38%; VSS was not judged): 1.455% on VDD, 1.196% on VDD_SW and 1.471% on VSS (10.2, 8.37 and 10.3 mV; every `ir` item passes) on run top-11-eco3, as on runs top-09-build and top-10-eco2, with each SRAM counted at 7.25 mW, an estimate from the kit's SRAM model (see Open); run 03 read 136.6% on VDD at rows that no M5 strap reached | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 04 to 07 (`runs/signoff-top-06.rst`) |
 | Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlist of run top-11-eco3. An earlier version of the check read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
 | Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists | `make scan-sim` (runs tile-10-resize and top-11-eco3), tile floorplan check |
 | Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (runs tile-10-resize and top-09-build after its timing ECO); `make xcheck-netlist` on run top-11-eco3 |
@@ -140,11 +143,6 @@ fill of the layers above it), each seen to fail on a bad input.
 
 Open, largest first:
 
-- The tile routed on M2 to M5 fails sign-off on slew (27 loads of `net2859`
-  up to 0.367 ns against 0.32 ns; its driver is already the largest SLVT
-  buffer) and on port skew (46.1 ps against 44.4 ps at SS, clock leaves that
-  now detour on M2 to M5). Splitting that net and routing the clock nets
-  ahead of the rest were not tried (run tile-12-m5).
 - The top has no layout of the current sources, so they are not signed off
   at the top, and the register port's test has not run on a final netlist.
   On the tile routed on M2 to M5, the top's global route leaves 107
@@ -220,7 +218,7 @@ place.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks (the project's test command, run by `.ci/run`) |
-| `make tile-synth`, `tile-floorplan`, `tile-pdn`, `tile-gplace`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-resize`, `tile-hold`, `tile-final` | Tile flow by stage, each restarting from the last checkpoint whose inputs are unchanged; the tile routes its signals on M2 to M5; `tile-eco` swaps Vts on the routed tile's SPEF, `tile-resize` upsizes SLVT drivers of slow transitions and routes their nets and the scan-enable nets again, a second Vt round follows on the resized tile's SPEF (`7_eco2`), `tile-hold` adds hold buffers and routes their nets, and `tile-final` fills, extracts, writes the netlist, DEF, SPEF and GDS |
+| `make tile-synth`, `tile-floorplan`, `tile-pdn`, `tile-gplace`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-resize`, `tile-hold`, `tile-final` | Tile flow by stage, each restarting from the last checkpoint whose inputs are unchanged; the tile routes its signals on M2 to M5; `tile-eco` swaps Vts on the routed tile's SPEF, `tile-resize` swaps the clock buffers above late port registers to SLVT, upsizes SLVT drivers of slow transitions, splits the loads of a SLVT BUFx24 over SLVT BUFx6f buffers, and routes their nets and the scan-enable nets again, a second Vt round follows on the resized tile's SPEF (`7_eco2`), `tile-hold` adds hold buffers and routes their nets, and `tile-final` fills, extracts, writes the netlist, DEF, SPEF and GDS |
 | `make tile-views` | LEF and Liberty (SS, TT, FF, each in a session of its own) of the routed tile for the top |
 | `make top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-grid`, `top-eco`, `top-eco2`, `top-eco3`, `top-final` | Top flow by stage; `top-grid` brings a routed database's grid to the grid stage's (it cuts M6 and M7 straps back from the tiles, and draws the wide M8 below the spine), `top-eco`, `top-eco2` and `top-eco3` are the three timing ECO rounds on the routed database, `top-eco2-route` routes and times round 2 again from the checkpoint that it writes before detailed routing, and `top-final` reads the third round's database, or an earlier one with `TOP_FINAL_FROM=6_eco2`, `6_eco` or `6_grid` |
 | `make tile-signoff`, `top-signoff` | The whole `signoff` run of one level |
