@@ -1,0 +1,75 @@
+Top run 14: the top on the signed-off tile of run tile-13-skew
+==============================================================
+
+This run builds the top on the current sources and on the views of the tile
+of run tile-13-skew, which passed tile sign-off runs 09 and 10. The scripts
+are those of commit 14dbfae, the same as the top's scripts of run
+top-13-m5-tile-trial. The commands were ``make tile-views TOP_THREADS=8``,
+``make top-groute TOP_THREADS=8`` and ``make top-route TOP_THREADS=12``, run
+in a worktree whose ``build`` is the shared build folder.
+
+The synthesized netlist and the floorplan are unchanged, so the grid stage
+did not run again. Placement restarted because the tile's latency files
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - Tile views (LEF, SS, TT, FF)
+     - 138 s
+     - from the tile's ``final.odb`` and ``final.spef``
+   * - Floorplan
+     - 13 s
+     - the same database as before, so the grid stage was skipped
+   * - Placement
+     - 381 s
+     - func setup -169.3 ps, hold -108.8 ps (ideal clocks)
+   * - Clock tree
+     - 1,012 s
+     - insertion delay target 686.3 ps at SS, tile clock pins 379.5 to
+       402.5 ps; 9,690 top registers at 644.0 to 708.0 ps (mean 688.6 ps);
+       slowest register clock edge 78.4 ps
+       (``u_spine_v.gen_tile[2].u_reset.tile_rst_n``); func setup -11.1 ps,
+       tiles_off -13.5 ps, hold -0.2 ps (estimated)
+   * - Global route
+     - 280 s
+     - 61 congested gcells, overflow 84 (M2 22, M4 44, M6 18); 11 leaf
+       buffers for registers with a slow clock edge
+
+The global route's congestion::
+
+  Layer   Resource   Demand   Usage   Overflow
+  M2       912401    248969   27.29%       22
+  M3      1757488    343428   19.54%        0
+  M4      1347424    312897   23.22%       44
+  M5      1300563    105157    8.09%        0
+  M6      1267745     97603    7.70%       18
+  M7      1941776     67471    3.47%        0
+
+A probe session read the written ``6_groute.odb`` with global-route
+parasitics (``estimate_parasitics -global_routing``). Its results:
+
+- func: setup -96.7 ps (TNS -8.28 ns) at SS and hold -28.9 ps at FF;
+- tiles_off: setup -56.0 ps.
+
+The worst func setup endpoints are:
+
+- ``scan_out[22]`` (output), -96.7 ps;
+- the skid gate's enable ``u_axis_in.u_skid_gate.u_icg_bay_0/ENA``,
+  -62.3 ps;
+- ``prefix_2[14]``, -56.0 ps;
+- ``u_spine_h.map_vector[252]``, -53.5 ps.
+
+The worst hold endpoints are scan inputs in the vertical spine, for example
+``u_spine_v.slot_start[3]`` SI at -28.9 ps. The stage's own line reads setup
+-2,778.6 ps in the flow mode. That is the ``scan_en`` path through its repair
+buffers, which func and shift hold by case analysis (as in run
+top-13-m5-tile-trial).
+
+Detailed routing started on this database. It has a few dozen congested
+gcells, fewer than the 84 of run top-09-build, whose detailed route
+converged. Its timing is within the reach of the ECO rounds, which took run
+top-09-build from -122.0 ps to +13.4 ps.

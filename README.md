@@ -115,7 +115,7 @@ recorded in `runs/signoff.csv`, and each run has a record in `runs/`.
 | SLVT at most 28% of cells | tile 3.2%, top 4.8% of the final netlists (fill and taps left out; top of run top-11-eco3) | `flow/common/cell_report.py` on both `final.v` |
 | Tile utilization 58% | 56.4% routed (5,173.2 um2 of cells and taps in 9,177 um2, run tile-10-resize), within the final band of 56 to 60% | floorplan check on the tile's `final.odb` (`scripts/check_floorplan.tcl`), also its pins, layers and 5 chains of 1,371 or 1,372 |
 | Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (run top-11-eco3) |
-| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.095% on VDD_SW, 0.098% on VSS at 10.05 mW on the full-rate run (tile sign-off run 07), 0.100% at 10.15 mW routed on M2 to M5 (run 08), 0.101% on VDD_SW and 0.102% on VSS at 10.19 mW (run 09); 0.082% and 0.103% at 8.71 mW on the earlier workload (run 05). Top, with each tile at 8.71 mW, not yet judged at 10.05 mW (VDD_SW, which feeds only the tiles, scales to 1.38%; VSS was not judged): 1.455% on VDD, 1.196% on VDD_SW and 1.471% on VSS (10.2, 8.37 and 10.3 mV; every `ir` item passes) on run top-11-eco3, as on runs top-09-build and top-10-eco2, with each SRAM counted at 7.25 mW, an estimate from the kit's SRAM model (see Open); run 03 read 136.6% on VDD at rows that no M5 strap reached | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 04 to 07 (`runs/signoff-top-06.rst`) |
+| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.095% on VDD_SW, 0.098% on VSS at 10.05 mW on the full-rate run (tile sign-off run 07), 0.100% at 10.15 mW routed on M2 to M5 (run 08), 0.101% on VDD_SW and 0.102% on VSS at 10.19 mW (run 09); 0.082% and 0.103% at 8.71 mW on the earlier workload (run 05). Top, with each tile at 8.71 mW, not yet judged at 10.19 mW (VDD_SW, which feeds only the tiles, scales to 1.40% by linearity; VSS was not judged): 1.455% on VDD, 1.196% on VDD_SW and 1.471% on VSS (10.2, 8.37 and 10.3 mV; every `ir` item passes) on run top-11-eco3, as on runs top-09-build and top-10-eco2, with each SRAM counted at 7.25 mW, an estimate from the kit's SRAM model (see Open); run 03 read 136.6% on VDD at rows that no M5 strap reached | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 04 to 07 (`runs/signoff-top-06.rst`) |
 | Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlist of run top-11-eco3. An earlier version of the check read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
 | Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists | `make scan-sim` (runs tile-10-resize and top-11-eco3), tile floorplan check |
 | Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (runs tile-10-resize and top-09-build after its timing ECO); `make xcheck-netlist` on run top-11-eco3 |
@@ -150,25 +150,28 @@ Open, largest first:
   func setup -53.5 ps and hold -16.3 ps on global-route parasitics, and its
   tree aligns the tile pins on the tile's 288.0 ps latency. Detailed routing,
   the ECO rounds and the top's sign-off of the current sources were not run.
-- The top's static drop at the tile's full-rate power is not judged: VDD_SW
-  scales to 1.38% from sign-off run 07 (the tiles alone load it), and VSS,
-  1.471% at 8.71 mW per tile, carries the tiles' extra 10.7 mW too. If it
-  fails, the grid change belongs to the next layout of the top.
+- The top's static drop at the tile's full-rate power is not judged. VDD_SW,
+  which only the tiles load, scales from sign-off run 07 to 1.40% at the
+  10.19 mW of tile sign-off run 09. VSS, 1.471% at 8.71 mW per tile, also
+  carries the tiles' extra 11.8 mW. Run top-14-build keeps the same grid,
+  so if VSS fails there, the grid changes and the top is built again from
+  its grid stage.
 - Coupling between the levels: each level is extracted alone, and no timing
   run holds the capacitance between a top wire and a tile wire. The tile
   now keeps M6 and M7 free of signals, so the top's wires there run above
   tile wires, never beside them. With every free M6 and M7 track over the
-  tile of run tile-12-m5 filled by floating wires (4,029 wires, 217,744 um;
-  `scripts/tile_top_fill_margin.py`), its worst setup at SS falls from
-  +13.29 to +9.50 ps, and no endpoint loses more than 0.50 ps of hold at FF
-  (worst hold +7.90 to +8.52 ps). Counting the fill's capacitance twice (a
-  neighbour switching against the tile wire) gives setup -0.59 ps and a
-  hold loss of at most 1.29 ps. The tile's margins therefore cover the
-  coupling of the top's M6 and M7 wires with quiet neighbours (3.8 ps of
-  setup, 0.5 ps of hold) but not a full fill switching against it. The top
-  uses a few percent of those tracks (7.6% of M6 and 3.5% of M7 over the
-  whole die at run top-13-m5-tile-trial's global route), not measured over
-  the tiles alone.
+  tile of run tile-13-skew filled by floating wires (4,029 wires, 217,744 um;
+  `scripts/tile_top_fill_margin.py`, 766 s at 3 threads), its worst setup at
+  SS falls from +13.36 to +9.66 ps, and no endpoint loses more than 0.46 ps
+  of hold at FF (worst hold +7.22 to +7.34 ps). Counting the fill's
+  capacitance twice (a neighbour switching against the tile wire) gives
+  setup -0.94 ps and a hold loss of at most 1.21 ps. On run tile-12-m5 the
+  same script read +13.29, +9.50 and -0.59 ps. The tile's margins therefore
+  cover the coupling of the top's M6 and M7 wires with quiet neighbours (3.7
+  ps of setup, 0.5 ps of hold) but not a full fill switching against it. The
+  top uses a few percent of those tracks (7.7% of M6 and 3.5% of M7 over the
+  whole die at run top-14-build's global route), not measured over the
+  tiles alone.
 - No release 1.0 and no `make signoff` from a clean checkout. The tile's
   flow takes about 1 h 20 min and its sign-off 22 min; the top's (route about
   3 hours, ECO rounds of 2 to 4 hours each, sign-off about 1.8 hours) takes
