@@ -113,13 +113,13 @@ recorded in `runs/signoff.csv`, and each run has a record in `runs/`.
 | Tile about 26,000 cells, `NSTATES` 12 to 20 | 28,238 synthesized at `NSTATES` 20 (run tile-09-rebuild), 30,171 routed (without fill and taps, run tile-10-resize) | tile synthesis and run tile-10-resize |
 | Top about 17,000 cells of its own, ceiling 34,000 | 33,815 synthesized as sign-off counts them (33,825 in the flow's report, which counts the 8 tiles and 2 SRAMs; over the estimate, under the ceiling), 48,542 routed (fill and taps left out) in run top-07-grid, 53,882 in run top-11-eco3's final netlist (sign-off counts 53,872 placed cells) | synthesis of run top-06-route, runs top-07-grid and top-11-eco3 (`final_cells.rpt`) |
 | SLVT at most 28% of cells | tile 3.2%, top 4.8% of the final netlists (fill and taps left out; top of run top-11-eco3) | `flow/common/cell_report.py` on both `final.v` |
-| Tile utilization 58% | 56.4% routed (5,173.2 um2 of cells and taps in 9,177 um2, run tile-10-resize), within the final band of 56 to 60% | floorplan check on the tile's `final.odb` (`scripts/check_floorplan.tcl`), also its pins, layers and 5 chains of 1,371 or 1,372 |
+| Tile utilization 58% | 56.4% routed (5,173.2 um2 of cells and taps in 9,177 um2, run tile-10-resize); 56.6% (5,193.8 um2) in run tile-13-skew; within the final band of 56 to 60% | floorplan check on the tile's `final.odb` (`scripts/check_floorplan.tcl`), also its pins, layers and 5 chains of 1,371 or 1,372 |
 | Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (run top-11-eco3) |
 | Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.095% on VDD_SW, 0.098% on VSS at 10.05 mW on the full-rate run (tile sign-off run 07), 0.100% at 10.15 mW routed on M2 to M5 (run 08), 0.101% on VDD_SW and 0.102% on VSS at 10.19 mW (run 09); 0.082% and 0.103% at 8.71 mW on the earlier workload (run 05). Top, with each tile at 8.71 mW, not yet judged at 10.19 mW (VDD_SW, which feeds only the tiles, scales to 1.40% by linearity; VSS was not judged): 1.455% on VDD, 1.196% on VDD_SW and 1.471% on VSS (10.2, 8.37 and 10.3 mV; every `ir` item passes) on run top-11-eco3, as on runs top-09-build and top-10-eco2, with each SRAM counted at 7.25 mW, an estimate from the kit's SRAM model (see Open); run 03 read 136.6% on VDD at rows that no M5 strap reached | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 04 to 07 (`runs/signoff-top-06.rst`) |
 | Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlist of run top-11-eco3. An earlier version of the check read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
-| Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists | `make scan-sim` (runs tile-10-resize and top-11-eco3), tile floorplan check |
-| Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists | `make xcheck` (runs tile-10-resize and top-09-build after its timing ECO); `make xcheck-netlist` on run top-11-eco3 |
-| Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists | `make power-sim` (runs tile-10-resize and top-09-build after its timing ECO); `make power-sim-netlist` on run top-11-eco3 |
+| Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists; the tile's 5 chains also on run tile-13-skew's netlist (`make scan-sim-tile`) | `make scan-sim` (runs tile-10-resize and top-11-eco3), tile floorplan check |
+| Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists; on run tile-13-skew's tile netlist alone and inside the synthesized top (`scripts/power_sim.py --bench tile_xcheck` and `top_xcheck`) | `make xcheck` (runs tile-10-resize and top-09-build after its timing ECO); `make xcheck-netlist` on run top-11-eco3 |
+| Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists; on the synthesized top with run tile-13-skew's tile netlist (`scripts/power_sim.py --bench power`, 538 s) | `make power-sim` (runs tile-10-resize and top-09-build after its timing ECO); `make power-sim-netlist` on run top-11-eco3 |
 | UPF for both domains, read by a tool | read by OpenROAD; the check traces each clamp's enable back to `iso_n`; passes on the top's `final.odb` of run top-11-eco3 | `make upf-check`, its test with seven broken copies |
 | Flat timing of the whole design | **passes** on sign-off run 06's data (run top-11-eco3, the same data as run 07) with the tile's sign-off run 05: setup +13.4 ps at SS in func and tiles_off, hold +1.1 ps at FF in func and shift (paths inside the tiles, as the tile alone; the next endpoints in the report, outside the tiles, +14.9 ps), +4.5 ps in tiles_off; shift setup +1,858 ps. Run 05's data read setup -24.4 ps and hold -4.1 ps (into tile 1's `ts_state`), run 04's -131.9 and -27.7 ps | `make flat-sta` (`FLAT_TOP_OUT` at a copy of sign-off run 06's folder, 7 sessions, 1,346 s) |
 | Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage at both levels (tile sign-off run 07; top `--only coverage` at commit 4085b39) |
