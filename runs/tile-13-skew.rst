@@ -120,6 +120,21 @@ rebuilt, levels, faults``. Its ``record`` check compared the 14 figures with
 run 09's rows in ``runs/signoff.csv`` and passed them all. The figures are
 the same as run 09's.
 
+The project's own checks on this tile
+-------------------------------------
+
+- ``make scan-sim-tile SCAN_SIM_JOBS=2`` (106 s): ``SCAN SIM PASS dre_tile:
+  5 of 5 chains pass, 0 netlist problems``.
+- ``python3 scripts/power_sim.py --bench tile_xcheck --tile
+  build/dre_tile/final.v``: ``PASS tile_xcheck``.
+- ``scripts/check_floorplan.tcl`` on ``final.odb``: every check passes. The
+  aspect is 1.600, utilization 56.6% (5,193.8 um2 of cells in 9,177.0 um2),
+  253 signal pins on the top edge, and there are 5 chains of 1,371 or 1,372
+  flops.
+- ``scripts/power_sim.py`` with the top's synthesized netlist and this
+  tile's netlist. The ``top_xcheck`` bench (222 s) and the ``power`` bench on
+  ``tests/cases/literal`` (616 s) both end in ``BENCH PASS``.
+
 The final stage drew the routed tile (``reports/8_final.png``, copied to
 ``doc/images/dre_tile_route.png`` at 1,200 pixels wide and 64 colours by
 ImageMagick's ``convert``):
