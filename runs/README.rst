@@ -276,3 +276,11 @@ Overflow is from global routing.
      - 107 congested gcells, overflow 155
      - not run
      - not measured
+   * - top-14-build
+     - Top built on the tile of run tile-13-skew (signed off), to the detailed route; grid ECO and timing ECO rounds not yet run
+     - -59.9 ps (probe, extracted, func, SS)
+     - -8.07 ns
+     - -43.3 ps (probe, extracted, FF)
+     - 61 congested gcells at global route; 1 router marker after the detailed route
+     - not run
+     - not measured

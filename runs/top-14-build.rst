@@ -69,7 +69,38 @@ The worst hold endpoints are scan inputs in the vertical spine, for example
 buffers, which func and shift hold by case analysis (as in run
 top-13-m5-tile-trial).
 
-Detailed routing started on this database. It has a few dozen congested
-gcells, fewer than the 84 of run top-09-build, whose detailed route
-converged. Its timing is within the reach of the ECO rounds, which took run
-top-09-build from -122.0 ps to +13.4 ps.
+Detailed routing
+----------------
+
+``make top-route TOP_THREADS=12`` started on this database. It has 61
+congested gcells, fewer than the 84 of run top-09-build, whose detailed
+route converged, and its timing is within the reach of the ECO rounds, which
+took run top-09-build from -122.0 ps to +13.4 ps. The stage ran 8,090 s at
+12 threads with a 25.1 GB peak.
+
+- Markers after passes 0 to 4: 20,129, 3,723, 3,025, 230 and 87. Then 9, 9,
+  3 and 3, then 2 for several passes, and 1 from a late pass to pass 63.
+- The marker left is an M2 spacing from ``_15701_`` to an obstruction at
+  (155.51, 140.00) um. Run top-09-build's route also left one marker to an
+  obstruction. ECO round 1 routes the nets with markers again.
+- 671,877 um of wire and 568,724 vias; run top-09-build had 673,522 um and
+  567,062.
+
+Extraction (``make build/kuching_dre/6_route.spef``, 40 s) was followed by a
+probe session on ``6_route.odb`` with that SPEF, one session a mode at one
+thread:
+
+- func: setup -59.9 ps (TNS -8.07 ns) at SS, hold -43.3 ps (TNS -0.95 ns)
+  at FF;
+- tiles_off: the same figures. Its worst paths are the func ones, which run
+  neither into nor out of a tile.
+
+The worst setup endpoints are ``u_compose.pair_map[93]`` (-59.9 ps),
+``ts_state[16]``, ``u_compose.pair_map[90]`` and ``prefix_2[49]``. The worst
+hold endpoints are the vertical spine's scan inputs: ``u_spine_v.slot_start[3]``
+SI at -43.3 ps, and ``gen_tile[0].u_reset.tile_rst_n`` SI at -33.4 ps. Run
+top-09-build's routed database read -122.0 ps (TNS -20.8 ns) and -55.8 ps
+(TNS -6.3 ns) before its first ECO round.
+
+Not done in this run so far: the grid ECO, the timing ECO rounds, the final
+stage, the GDS and the top's sign-off.

@@ -143,13 +143,16 @@ fill of the layers above it), each seen to fail on a bad input.
 
 Open, largest first:
 
-- The top has no layout of the current sources, so they are not signed off
+- The top of the current sources is not finished, so they are not signed off
   at the top, and the register port's test has not run on a final netlist.
-  On the tile routed on M2 to M5, the top's global route leaves 107
-  congested gcells (run top-13-m5-tile-trial; run top-09-build left 84) with
-  func setup -53.5 ps and hold -16.3 ps on global-route parasitics, and its
-  tree aligns the tile pins on the tile's 288.0 ps latency. Detailed routing,
-  the ECO rounds and the top's sign-off of the current sources were not run.
+  Run top-14-build is built on the signed-off tile of run tile-13-skew. It
+  is routed in detail: 1 router marker, an M2 spacing to an obstruction, and
+  671,877 um of wire. On its extraction, func setup reads -59.9 ps (TNS
+  -8.07 ns) at SS and hold -43.3 ps (TNS -0.95 ns) at FF; run top-09-build
+  read -122.0 and -55.8 ps at the same point. Still to do: the grid ECO,
+  the timing ECO rounds, the final stage, the top's sign-off, flat timing
+  and the project's own checks on the top. Rounds 2 and 3 carry named
+  edits for run top-09-build's database, which this database does not hold.
 - The top's static drop at the tile's full-rate power is not judged. VDD_SW,
   which only the tiles load, scales from sign-off run 07 to 1.40% at the
   10.19 mW of tile sign-off run 09. VSS, 1.471% at 8.71 mW per tile, also
