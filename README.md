@@ -24,7 +24,8 @@ from the current `final.gds`.
 
 Only a `signoff` run that ends in `SIGNOFF PASS` at every level is a
 sign-off of the design. **The current sources are not signed off at the
-top**, because no layout of the top has been made from them. They differ from
+top**: their top layout (run top-14-build) is routed in detail but has not
+been through its timing ECO rounds or a sign-off run. They differ from
 the last layout that passed at both levels in four ways:
 
 * the register port takes `reg_we`, `reg_addr` and `reg_wdata` four `clk`
