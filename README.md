@@ -132,10 +132,9 @@ both testbenches (every mutant survivor killed or argued equivalent; the
 top's register timing run and the tile's full-rate run), constraints for
 every mode (shift written from the tester's behaviour), the tile's flow to
 GDS with its ECO stages, the top's flow to a merged GDS with the clock
-distribution along the L, the grid ECO and three timing ECO rounds, both
-levels' sign-off of the earlier layout (tile runs 05 and 06, top run 07),
-the sign-off of the current sources' tile (tile runs 09 and 10, the latter
-with `--release`),
+distribution along the L, the grid ECO and three timing ECO rounds, the
+sign-off of the current sources' tile (tile runs 09 and 10, the latter with
+`--release`), both levels' sign-off of the earlier layout (tile runs 05 and 06, top run 07),
 flat timing of both levels on that data, the hand-off views of that layout
 (`make handoff`, 29 files) and the integration notes (`doc/integration.rst`),
 and the project's own checks (flat timing, scan shift, four-state reset and
