@@ -102,5 +102,31 @@ SI at -43.3 ps, and ``gen_tile[0].u_reset.tile_rst_n`` SI at -33.4 ps. Run
 top-09-build's routed database read -122.0 ps (TNS -20.8 ns) and -55.8 ps
 (TNS -6.3 ns) before its first ECO round.
 
-Not done in this run so far: the grid ECO, the timing ECO rounds, the final
-stage, the GDS and the top's sign-off.
+Grid ECO and the start of timing ECO round 1
+--------------------------------------------
+
+``make top-eco TOP_THREADS=14`` ran the grid ECO first (205 s). It cut no
+strap back from the tiles, since the grid stage already keeps them off, and
+joined each tile from M9 by V8 arrays: 189 to 196 of VSS and 196 to 203 of
+VDD_SW for tiles 0 to 3, and 133 of VSS and 126 of VDD_SW for tiles 4 to 7.
+
+ECO round 1 then started on the grid ECO's database with the routed
+extraction. It read the same timing as the probe: setup -59.9 ps (TNS
+-8.01 ns) and hold -43.3 ps at FF. Its repairs, before routing, were:
+
+- 20 buffers on 21 slew violators;
+- 416 cells resized (86 up, 330 Vt swaps) and 6 clones on the setup side,
+  after which it estimated -26.1 ps on 2 endpoints, the enable of
+  ``gen_tile_clock[3].u_clock_gate``;
+- 1,173 hold buffers, after which it estimated +5.0 ps.
+
+The repair timer printed ``EST-0027`` (no estimated parasitics, wire load
+models) during these repairs. It was not traced whether the rounds of run
+top-09-build printed the same.
+
+The stage took the wires off 1,989 nets, including ``_15701_``, the net with
+the router's marker, and was routing them again when this record was
+written. Its routed result is not recorded here.
+
+Not done in this run so far: the routed result of ECO round 1, rounds 2 and
+3, the final stage, the GDS and the top's sign-off.
