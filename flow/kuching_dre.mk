@@ -26,7 +26,7 @@ TILE_VIEW_FILES = $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_ti
 K := $(TOP_BUILD)
 TOP_ENV = BUILD_DIR=$(K) VIEWS_DIR=$(VIEWS) THREADS=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-eco2 top-eco2-route top-eco3 top-final top-signoff top-early tile-views signoff
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-eco2 top-eco-route top-eco2-route top-eco3 top-final top-signoff top-early tile-views signoff
 
 # tile views from the tile's placed or routed database
 # Only this target writes them, so a tile run in progress never starts a view run from the top's targets.
@@ -161,6 +161,12 @@ $(K)/6_eco2.odb: $(K)/6_eco2.md5
 	  test $$status -eq 3 || exit $$status; \
 	  echo "top ECO round 2: attempt $$attempt stopped on a pin without access, named in 6_eco2_access.txt"; \
 	done; echo "top ECO round 2: five attempts stopped on pins without access"; exit 1
+
+# route and time round 1 again from the legalized checkpoint that it wrote before detailed routing (ECO_RESUME=route)
+# Writes 6_eco.odb and 6_eco.spef like the round itself; its repairs are those in the checkpoint.
+top-eco-route:
+	test -f $(K)/6_eco_placed.odb
+	$(TOP_ENV) ECO_RESUME=route $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_eco_route.log flow/top/eco.tcl
 
 # route and time round 2 again from the legalized checkpoint that it wrote before detailed routing (ECO_RESUME=route)
 # Writes 6_eco2.odb and 6_eco2.spef like the round itself; its repairs are those in the checkpoint.
