@@ -625,9 +625,10 @@ the sign-off ``ir`` check does:
   the cells that the database shares with that run scaled up to the run's cell
   total, because the clock tree and repair buffers of the final database do
   not exist yet;
-* every SRAM at its power in that run plus the 4.0 mW that the sign-off
-  configuration adds to each instance (7.25 mW for ``u_sram_0``);
-* every tile at 8.722 mW, the power of its own run, on VDD_SW and on VSS;
+* every SRAM at its power in that run plus the 0.75 mW that the sign-off
+  configuration adds to each instance, 4 mW per SRAM in all (``IR_SRAM_MW``);
+* every tile at 10.189 mW, the power of tile sign-off run 09 on the full-rate
+  workload, on VDD_SW and on VSS (``IR_TILE_MW``);
 * the kit's resistance per square on every layer (0.401 ohm on M8 and M9) and
   per cut;
 * each net fed only at the bump points that ``flow/top/bumps.tcl`` writes;
@@ -655,7 +656,9 @@ linear in the load, so a run at 1.25 times reads 1.25 times as deep, against
 ``IR_LOAD`` and ``IR_LIMIT_PCT`` change the factor and the limit, and
 ``IR_NETS`` the nets.
 
-The table compares two grids, both on a copy of the clock-tree database of
+The table was measured with the script's earlier counts, 8.722 mW per tile
+and 4.0 mW added to each SRAM (7.25 mW for ``u_sram_0``). It compares two
+grids, both on a copy of the clock-tree database of
 the current build (``5_cts.odb``) after the grid ECO stage
 (``make top-grid``), and both fed at the same 339 bump points:
 

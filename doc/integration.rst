@@ -406,9 +406,10 @@ run 05, run tile-10-resize), so VDD_SW carries about 70 mW for the eight
 tiles. That workload follows 3 windows in 10 with random keep patterns, so
 a tile at full rate draws more. The top draws 102.6 mW at TT in sign-off run
 07 (run top-11-eco3), of which 84.1 mW are the tiles and SRAMs counted as
-macros, so its own cells draw about 18.5 mW on VDD. Each SRAM counts with
-its Liberty's 3.25 mW plus 4 mW, which is an estimate because the PDK has
-only an abstract model of the SRAM.
+macros, so its own cells draw about 18.5 mW on VDD; that run counted each
+SRAM at 7.25 mW. Sign-off now counts 4 mW per SRAM in all (its Liberty's
+3.25 mW plus 0.75 mW), which is an estimate because the PDK has only an
+abstract model of the SRAM.
 
 Power intent and the board regulator
 ------------------------------------

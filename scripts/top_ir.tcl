@@ -16,8 +16,8 @@ foreach name {IR_DB IR_POWER IR_SOURCES} {
 proc setting {name default} { return [expr {[info exists ::env($name)] ? $::env($name) : $default}] }
 set load [setting IR_LOAD 1.0]
 set limit_pct [setting IR_LIMIT_PCT 1.6]
-set tile_mw [setting IR_TILE_MW 8.722]
-set sram_mw [setting IR_SRAM_MW 4.0]
+set tile_mw [setting IR_TILE_MW 10.189]
+set sram_mw [setting IR_SRAM_MW 0.75]
 set nets [setting IR_NETS {VDD VSS VDD_SW}]
 set volts 0.7
 set out $::env(IR_OUT)

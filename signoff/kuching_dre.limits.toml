@@ -11,7 +11,9 @@ top_layer = "M7"                 # top signals on M1 to M7
 top_supply_layer = "M9"          # grids to M8 and M9, bumps on M9
 
 [power]
-macro_mw.fakeram_256x64 = 4.0    # 4 mW per staging SRAM
+# 4 mW per staging SRAM in all. Sign-off adds this figure to the macro's own Liberty power, which for the kit's
+# fakeram_256x64 is 3.25 mW at 1.125 GHz (1.345 pJ on each clock edge and 0.13 mW of leakage).
+macro_mw.fakeram_256x64 = 0.75
 
 # Clocks: scan shift first, so that no shift clock is held to a functional period.
 [[timing.clock]]

@@ -116,7 +116,7 @@ recorded in `runs/signoff.csv`, and each run has a record in `runs/`.
 | SLVT at most 28% of cells | tile 3.2%, top 4.8% of the final netlists (fill and taps left out; top of run top-11-eco3); tile 3.5% of 30,433 cells in run tile-13-skew | `flow/common/cell_report.py` on both `final.v` |
 | Tile utilization 58% | 56.4% routed (5,173.2 um2 of cells and taps in 9,177 um2, run tile-10-resize); 56.6% (5,193.8 um2) in run tile-13-skew; within the final band of 56 to 60% | floorplan check on the tile's `final.odb` (`scripts/check_floorplan.tcl`), also its pins, layers and 5 chains of 1,371 or 1,372 |
 | Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (run top-11-eco3) |
-| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.095% on VDD_SW, 0.098% on VSS at 10.05 mW on the full-rate run (tile sign-off run 07), 0.100% at 10.15 mW routed on M2 to M5 (run 08), 0.101% on VDD_SW and 0.102% on VSS at 10.19 mW (run 09); 0.082% and 0.103% at 8.71 mW on the earlier workload (run 05). Top, with each tile at 8.71 mW, not yet judged at 10.19 mW (VDD_SW, which feeds only the tiles, scales to 1.40% by linearity; VSS was not judged): 1.455% on VDD, 1.196% on VDD_SW and 1.471% on VSS (10.2, 8.37 and 10.3 mV; every `ir` item passes) on run top-11-eco3, as on runs top-09-build and top-10-eco2, with each SRAM counted at 7.25 mW, an estimate from the kit's SRAM model (see Open); run 03 read 136.6% on VDD at rows that no M5 strap reached | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 04 to 07 (`runs/signoff-top-06.rst`) |
+| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.095% on VDD_SW, 0.098% on VSS at 10.05 mW on the full-rate run (tile sign-off run 07), 0.100% at 10.15 mW routed on M2 to M5 (run 08), 0.101% on VDD_SW and 0.102% on VSS at 10.19 mW (run 09); 0.082% and 0.103% at 8.71 mW on the earlier workload (run 05). Top, with each tile at 8.71 mW, not yet judged at 10.19 mW (VDD_SW, which feeds only the tiles, scales to 1.40% by linearity; VSS was not judged): 1.455% on VDD, 1.196% on VDD_SW and 1.471% on VSS (10.2, 8.37 and 10.3 mV; every `ir` item passes) on run top-11-eco3, as on runs top-09-build and top-10-eco2, with each SRAM counted at 7.25 mW, the count of those runs (sign-off now counts 4 mW per SRAM, an estimate, since the kit's SRAM model is abstract); run 03 read 136.6% on VDD at rows that no M5 strap reached | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 04 to 07 (`runs/signoff-top-06.rst`) |
 | Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlist of run top-11-eco3. An earlier version of the check read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
 | Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists; the tile's 5 chains also on run tile-13-skew's netlist (`make scan-sim-tile`) | `make scan-sim` (runs tile-10-resize and top-11-eco3), tile floorplan check |
 | Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists; on run tile-13-skew's tile netlist alone and inside the synthesized top (`scripts/power_sim.py --bench tile_xcheck` and `top_xcheck`) | `make xcheck` (runs tile-10-resize and top-09-build after its timing ECO); `make xcheck-netlist` on run top-11-eco3 |
@@ -193,11 +193,6 @@ Open, largest first:
   after the top's. The tree stage of run top-12-m7-trial aligned on 288.0 ps
   (tile pins at 375.7 to 394.3 ps, registers at 626.2 to 706.3 ps at SS).
   Alignment is at SS only (review C2).
-- Sign-off counts each SRAM at its Liberty power (3.25 mW) plus the locked
-  `macro_mw` of 4.0 mW, 7.25 mW in all, where the requirements say to count
-  4 mW per SRAM: the locked limit may misstate the requirement. It is kept
-  as locked; the drop passed with the larger figure, so no pending row
-  stands for it.
 - The top's DRC passes on the windows that sign-off draws (run 04: 621 of
   3,102); the others were not checked. The kit's `fakeram_256x64` has an
   empty GDS cell, so DRC and LVS around the SRAMs are estimates: they see
