@@ -26,7 +26,7 @@ TILE_VIEW_FILES = $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_ti
 K := $(TOP_BUILD)
 TOP_ENV = BUILD_DIR=$(K) VIEWS_DIR=$(VIEWS) THREADS=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-eco2 top-eco-route top-eco2-route top-eco3 top-final top-signoff top-early tile-views signoff
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-eco2 top-eco-route top-eco2-route top-eco3 top-vt top-final top-signoff top-early tile-views signoff
 
 # tile views from the tile's placed or routed database
 # Only this target writes them, so a tile run in progress never starts a view run from the top's targets.
@@ -188,13 +188,23 @@ $(K)/6_eco3.odb: $(K)/6_eco3.md5
 	  echo "top ECO round 3: attempt $$attempt stopped on a pin without access, named in 6_eco3_access.txt"; \
 	done; echo "top ECO round 3: five attempts stopped on pins without access"; exit 1
 
-# extracted timing, netlist and DEF, from the third timing ECO round's database, or an earlier one with
-# TOP_FINAL_FROM = 6_eco2, 6_eco or 6_grid
+# threshold-voltage swaps on a routed round's database and extraction, with no wire changed (flow/top/vt_eco.tcl)
+# VT_FROM = 6_eco, 6_eco2 or 6_eco3; run top-14-build takes round 1's result.
+VT_FROM ?= 6_eco
+$(K)/6_vt.md5: FORCE $(K)/$(VT_FROM).odb
+	$(call stamp,$(K)/$(VT_FROM).odb $(K)/$(VT_FROM).spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/vt_eco.tcl,$(ASAP7_VTS) from=$(VT_FROM))
+
+$(K)/6_vt.odb: $(K)/6_vt.md5
+	@echo "== top Vt ECO"
+	$(TOP_ENV) VT_FROM=$(VT_FROM) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_vt.log flow/top/vt_eco.tcl
+
+# extracted timing, netlist and DEF, from the Vt ECO's database, or a routed round's with
+# TOP_FINAL_FROM = 6_eco3, 6_eco2, 6_eco or 6_grid
 # On run top-09-build the first round took hold from -55.8 to -3.5 ps and setup from -122.0 to -131.9 ps (its new
 # buffers' nets routed longer than estimated); its database is the one that sign-off run 04 judged. The second round's
 # routed result (run top-10-eco2) is the one that sign-off run 05 judged: setup -24.4 ps, hold -12.1 ps. The third
 # round is run top-11-eco3.
-TOP_FINAL_FROM ?= 6_eco3
+TOP_FINAL_FROM ?= 6_vt
 $(K)/final.md5: FORCE $(K)/$(TOP_FINAL_FROM).odb
 	$(call stamp,$(K)/$(TOP_FINAL_FROM).odb $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/final.tcl,$(ASAP7_VTS) from=$(TOP_FINAL_FROM))
 
@@ -225,6 +235,7 @@ top-grid: $(K)/6_grid.odb
 top-eco: $(K)/6_eco.odb
 top-eco2: $(K)/6_eco2.odb
 top-eco3: $(K)/6_eco3.odb
+top-vt: $(K)/6_vt.odb
 top-final: $(K)/final.gds $(K)/reports/final.png
 
 # sign-off of the whole top, every check, after the tile's
