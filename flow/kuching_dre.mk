@@ -164,9 +164,15 @@ $(K)/6_eco2.odb: $(K)/6_eco2.md5
 
 # route and time round 1 again from the legalized checkpoint that it wrote before detailed routing (ECO_RESUME=route)
 # Writes 6_eco.odb and 6_eco.spef like the round itself; its repairs are those in the checkpoint.
+# A session that stops on pins without access (exit 3) names them in 6_eco_access.txt; the next takes their nets' wires
+# off before routing.
 top-eco-route:
 	test -f $(K)/6_eco_placed.odb
-	$(TOP_ENV) ECO_RESUME=route $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_eco_route.log flow/top/eco.tcl
+	@for attempt in 1 2 3 4 5; do \
+	  $(TOP_ENV) ECO_RESUME=route $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_eco_route_$$attempt.log flow/top/eco.tcl; status=$$?; \
+	  test $$status -eq 3 || exit $$status; \
+	  echo "top ECO route: attempt $$attempt stopped on pins without access, named in 6_eco_access.txt"; \
+	done; echo "top ECO route: five attempts stopped on pins without access"; exit 1
 
 # route and time round 2 again from the legalized checkpoint that it wrote before detailed routing (ECO_RESUME=route)
 # Writes 6_eco2.odb and 6_eco2.spef like the round itself; its repairs are those in the checkpoint.

@@ -99,17 +99,21 @@ proc route_and_time {} {
   }
 
   # route the touched nets in detail
-  # A stop on a pin without access names the pin in the access file, and ends the session with code 3.
+  # A stop on pins without access names every such pin in the access file, and ends the session with code 3. Round 1's
+  # first resumed route of run top-14-build stopped so on two scan inputs at the start of its 2nd pass, after 3,581 s.
   set log $reports/${eco_out}_route.log
   if {[catch { tee -file $log [list detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1] } message]} {
     set channel [open $log]; set text [read $channel]; close $channel
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+    set pin_names [lmap {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set name }]
+    if {![llength $pin_names]} {
       error "eco: detailed routing stopped: $message"
     }
-    if {$pin_name in $access_pins} { error "eco: $pin_name is still without access after its net lost its wires" }
-    set channel [open $access_file a]; puts $channel $pin_name; close $channel
-    if {$::resume} { error "eco: routing stopped on $pin_name without access; run the round again without ECO_RESUME" }
-    puts "eco: routing stopped on $pin_name without access; named in $access_file for the next session"
+    foreach pin_name $pin_names {
+      if {$pin_name in $access_pins} { error "eco: $pin_name is still without access after its net lost its wires" }
+    }
+    set channel [open $access_file a]; puts $channel [join $pin_names \n]; close $channel
+    puts "eco: routing stopped on [llength $pin_names] pins without access ([join $pin_names {, }]); named in $access_file\
+      for the next session"
     exit 3
   }
   puts "detailed route: [detailed_route_num_drvs] violations"
@@ -123,10 +127,40 @@ proc route_and_time {} {
   report_slack "after the ECO"
 }
 
+# the nets of the pins that an earlier attempt's router found without access lose their wires
+# The router's incremental passes can stop on a pin without an access point (DRT-1231) on a net that kept its wires, as
+# on the tile's resize stage. Such a net's wires come off, and the stage runs again in a new session.
+proc access_nets {access_file} {
+  set block [ord::get_db_block]
+  set pins {}
+  set nets {}
+  if {[file exists $access_file]} {
+    set channel [open $access_file]; set pins [split [string trim [read $channel]] \n]; close $channel
+  }
+  foreach pin_name $pins {
+    if {$pin_name eq ""} continue
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco: $access_file names $pin_name, which is not in the top" }
+    set name [[[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet] getName]
+    if {$name ni $nets} { lappend nets $name }
+    puts "eco: wires of $name come off, for $pin_name"
+  }
+  return [list $pins $nets]
+}
+
 if {$resume} {
   set access_file $::env(BUILD_DIR)/${eco_out}_access.txt
-  set access_pins {}
+  lassign [access_nets $access_file] access_pins nets
   puts "eco: resuming round $round at detailed routing from ${eco_out}_placed.odb"
+  if {[llength $nets]} {
+    global_route -start_incremental -allow_congestion
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_out}_congestion_resume.rpt
+  }
   route_and_time
   exit
 }
@@ -582,21 +616,10 @@ if {$round == 2} {
 }
 
 # and the nets of pins that an earlier attempt's router found without access
-# The router's incremental passes can stop on a pin without an access point (DRT-1231) on a net that kept its wires,
-# as on the tile's resize stage. Such a net's wires come off too, and the stage runs again in a new session.
 set access_file $::env(BUILD_DIR)/${eco_out}_access.txt
-set access_pins {}
-if {[file exists $access_file]} {
-  set channel [open $access_file]; set access_pins [split [string trim [read $channel]] \n]; close $channel
-}
-foreach pin_name $access_pins {
-  if {$pin_name eq ""} continue
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} { error "eco: $access_file names $pin_name, which is not in the top" }
-  set name [[[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet] getName]
+lassign [access_nets $access_file] access_pins access_net_names
+foreach name $access_net_names {
   if {$name ni $marked} { lappend marked $name }
-  puts "eco: wires of $name come off, for $pin_name"
 }
 set touched 0
 foreach net [$block getNets] {
