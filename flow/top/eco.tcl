@@ -149,10 +149,30 @@ proc access_nets {access_file} {
   return [list $pins $nets]
 }
 
+# the routed nets on the registers' scan inputs
+# Round 1's resumed routes of run top-14-build stopped three times on an SI pin of an SDFHx1 whose net had kept its wires
+# (DRT-1231 at the start of, or during, the router's 2nd pass, after about 3,500 s each). Each such net was driven by a
+# hold buffer of the clock-tree stage and kept its wires through the round's edits; one of the three lay next to none of
+# the round's new or moved cells. A resumed route therefore takes the wires off every scan-input net that still has them
+# (9,310 of 49,598 routed nets in that checkpoint), and routes them again on their guides.
+proc routed_scan_input_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm SI]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
+    dict set nets [[$iterm getNet] getName] 1
+  }
+  puts "eco: [dict size $nets] routed scan-input nets lose their wires"
+  return [dict keys $nets]
+}
+
 if {$resume} {
   set access_file $::env(BUILD_DIR)/${eco_out}_access.txt
   lassign [access_nets $access_file] access_pins nets
   puts "eco: resuming round $round at detailed routing from ${eco_out}_placed.odb"
+  set names [dict create]
+  foreach name [concat $nets [routed_scan_input_nets]] { dict set names $name 1 }
+  set nets [dict keys $names]
   if {[llength $nets]} {
     global_route -start_incremental -allow_congestion
     foreach name $nets {
