@@ -125,8 +125,31 @@ models) during these repairs. It was not traced whether the rounds of run
 top-09-build printed the same.
 
 The stage took the wires off 1,989 nets, including ``_15701_``, the net with
-the router's marker, and was routing them again when this record was
-written. Its routed result is not recorded here.
+the router's marker, wrote its checkpoint before detailed routing
+(``6_eco_placed.odb``) and was routing when the session that ran it ended.
 
-Not done in this run so far: the routed result of ECO round 1, rounds 2 and
-3, the final stage, the GDS and the top's sign-off.
+Routing round 1 again from its checkpoint
+-----------------------------------------
+
+``make top-eco-route`` (ECO_RESUME=route, commit a07cea7) routes the
+checkpoint again with the repairs it holds.
+
+- First attempt, 12 threads: 6,919 markers after pass 0 and 1,070 after
+  pass 1. In pass 2 the router stopped with DRT-1231 (pin without access
+  point) on two scan inputs, ``u_splice.u_marks.g_slot[0].g_group[1].g_tile[5].stored[16]``
+  and ``u_spine_v.tile_in_data[56]``, after 3,581 s (26.0 GB peak). The
+  stage named only the first in its access file; both were named by hand.
+- Commit 9c10fbe names every such pin and takes the named nets' wires off
+  before a resumed route. Second attempt, 14 threads: 6,923 and 1,076
+  markers after passes 0 and 1, then DRT-1231 in pass 2 on
+  ``u_splice.u_queue.entry_word[78]`` SI. The stage named it and started a
+  third attempt, which was stopped.
+- All three nets were SI nets of SDFHx1 registers, driven by hold buffers of
+  the clock-tree stage, that had kept their wires through the round's edits.
+  Only one of the three lay within 0.5 um of a cell that the round added,
+  moved or resized (a probe on the checkpoint). Commit 3e4af3b takes the
+  wires off every routed scan-input net in a resumed route: 9,310
+  of the checkpoint's 49,598 routed nets.
+
+Not done in this run so far: the routed result of ECO round 1, the Vt ECO,
+the final stage, the GDS and the top's sign-off.
