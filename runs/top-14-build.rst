@@ -151,5 +151,45 @@ checkpoint again with the repairs it holds.
   wires off every routed scan-input net in a resumed route: 9,310
   of the checkpoint's 49,598 routed nets.
 
-Not done in this run so far: the routed result of ECO round 1, the Vt ECO,
-the final stage, the GDS and the top's sign-off.
+Third attempt, 14 threads (commit 3e4af3b): the stage took the wires off
+the three named nets and the 9,310 scan-input nets, and routed. Markers after
+passes 0 to 4: 12,003, 1,342, 1,133, 55 and 6; then 1 (an M2 spacing) for
+several passes, and 0 at the end. No pin was without access. The stage ran
+5,952 s with a 28.4 GB peak, and wrote ``6_eco.odb`` with 673,980 um of
+wire.
+
+On its own extraction the round reads:
+
+- func: setup -107.8 ps (TNS -1.53 ns) at SS, hold +0.6 ps at FF;
+- shift: setup +2,484.3 ps, hold +0.6 ps.
+
+The estimate before routing had been -26.1 ps. As in run top-09-build's
+round 1 (an estimate of -15.5 ps, -131.9 ps routed), the routed nets of the
+round's new buffers and clones are slower than their estimates.
+
+Vt ECO
+------
+
+``make top-vt`` (``flow/top/vt_eco.tcl``, commit 1232c7b and later; 481 s,
+3.0 GB) swapped threshold voltages on ``6_eco.odb`` with its extraction, and
+changed no wire:
+
+- setup passes: -107.8 to -2.0 ps in func at SS (760 cells in the first
+  pass); 38 swaps were taken back where a hold path in the flow mode fell
+  under 4 ps, and a second round put the setup back to -2.0 ps;
+- hold passes: 23 cells on paths under 4 ps went from LVT to RVT, and hold
+  in the flow mode went from +0.6 to +4.0 ps at FF;
+- in all, 489 cells from RVT to LVT, 295 to SLVT and 23 from LVT to RVT
+  (``reports/6_vt_swaps.txt``).
+
+The one endpoint left under zero is the enable of
+``gen_tile_clock[3].u_clock_gate`` at -2.0 ps: the register
+``gen_tile_clock[0].u_clock_gate.enable``, which synthesis shares between the
+gates of tiles 0 to 3, drives it through three SLVT buffers, and the last
+wire (27.4 fF) edges the enable at 206.8 ps. Every cell of the path is SLVT;
+the gate's clock pin sits on the trunk, 410 ps ahead of the register's.
+Mending it needs a larger buffer or a copy of the register, that is, a
+change of wires, and no route fitted in this session.
+
+Not done in this run so far: the final stage, the GDS and the top's
+sign-off.
