@@ -73,10 +73,10 @@ was built with if it is not ``build/views``.
      - Results of the power-down simulation (``make power-sim``) on the
        synthesized top and on both final netlists
 
-The clamp check passes on the final netlist of run top-11-eco3: all 938 tile
+The clamp check passes on the final netlist of run top-14-build. All 938 tile
 output bits pass a clamp, and each tile's clamps take ``iso_n`` through a
-register of their own. The power-down simulation passes on the final
-netlists of runs tile-10-resize and top-11-eco3. It switches VDD_SW off with
+register of their own. The power-down simulation passes on the synthesized top and on the final
+netlists of runs tile-13-skew and top-14-build. It switches VDD_SW off with
 four rows accepted, sees no unknown value past the clamps, and checks the
 rows after power-up against the reference model.
 
@@ -110,12 +110,12 @@ block has no cell, wire or via in it. The L covers 128,246 um2.
 
 The GDS has the die on layer 235/0 as the whole bounding box. The stream-out
 also writes the DEF's placement blockages on layer 31/0, which is the notch
-and the three gaps between tiles 0 to 3. Apart from those two, the GDS has no
-shape in the notch (measured on the GDS of run top-07-grid, and not measured
-again on run top-11-eco3, whose flow keeps the notch's obstruction on every
-layer). Drop layer 31/0, and take the block's boundary as the L, when
-you merge the GDS into the chip. The block uses M1 to M9. Its signals route
-on M2 to M7, and its grid reaches M9 over the whole L.
+and the three gaps between tiles 0 to 3. Apart from those two, the GDS of run
+top-14-build has no shape in the notch. Drop layer 31/0, and take the block's
+boundary as the L, when you merge the GDS into the chip. The block uses M1 to
+M9. The top's signals route on M2 to M7, and only on M6 and M7 over the
+tiles, whose own signals stay on M2 to M5. The grid reaches M9 over the whole
+L.
 
 Pins
 ----
@@ -126,7 +126,7 @@ corner, so the chip reaches them from the notch side. The streams and
 power handshake, resets and test ports leave sideways on M4 from the
 vertical arm. The chip must keep a routing corridor into that corner of the
 notch clear of the DRAM controller. The tables of this section and the next
-are measured on the top's ``final.odb`` (run top-11-eco3) by ``make
+are measured on the top's ``final.odb`` (run top-14-build) by ``make
 integration-tables``, and the place of each pin is in
 ``kuching_dre_pins.csv``.
 
@@ -361,25 +361,29 @@ the chip. The supply pins are the block's M9 straps.
      - 112 on M9
      - 0
      - 2
-     - 53,872
+     - 52,178
    * - VDD_SW
-     - 19
+     - 12
      - 137 on M9
      - 8
      - 0
      - 0
    * - VSS
-     - 17
+     - 24
      - 148 on M9
      - 8
      - 2
-     - 53,872
+     - 52,178
 
 .. supply table end
 
-The bumps are 15 um squares on a 50 um array on M9. A bump wholly over a tile
-is VDD_SW, one wholly over the top's own area is VDD or VSS in turn, and one
-that straddles both is VSS. The map below gives each bump's net by its
+The bumps are 15 um squares on a 50 um array on M9. A bump wholly over the
+top's own area (the channels included) is VDD or VSS in turn, and one that
+straddles a tile and the top's area is VSS. A bump wholly over a tile is
+VDD_SW if the tile has at least two straddling VSS bumps. Otherwise the
+tile's own bumps alternate between VDD_SW and VSS, with VDD_SW on the one
+nearest its middle, because a tile draws as much current on VSS as on VDD_SW.
+This applies to tiles 0 to 3 and 7. The map below gives each bump's net by its
 centre in um, with the vertical arm in the three left columns and the
 horizontal arm in the two bottom rows. A dot is a site over the notch or off
 the die.
@@ -389,27 +393,24 @@ the die.
 ::
 
       y \ x    40.4   90.4  140.4  190.4  240.4  290.4  340.4  390.4  440.4  490.4  540.4  590.4  640.4
-    444.77   VDD_SW VDD_SW    VSS      .      .      .      .      .      .      .      .      .      .
-    394.77   VDD_SW VDD_SW    VDD      .      .      .      .      .      .      .      .      .      .
+    444.77      VSS VDD_SW    VSS      .      .      .      .      .      .      .      .      .      .
+    394.77   VDD_SW    VSS    VDD      .      .      .      .      .      .      .      .      .      .
     344.77   VDD_SW VDD_SW    VSS      .      .      .      .      .      .      .      .      .      .
     294.77      VSS    VSS    VDD      .      .      .      .      .      .      .      .      .      .
     244.77   VDD_SW VDD_SW    VSS      .      .      .      .      .      .      .      .      .      .
     194.77      VSS    VSS    VDD      .      .      .      .      .      .      .      .      .      .
     144.77   VDD_SW VDD_SW    VSS      .      .      .      .      .      .      .      .      .      .
      94.77      VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD    VSS    VDD
-     44.77      VSS    VDD    VSS VDD_SW VDD_SW VDD_SW VDD_SW VDD_SW VDD_SW VDD_SW    VSS VDD_SW VDD_SW
+     44.77      VSS    VDD    VSS    VSS VDD_SW    VSS VDD_SW    VSS    VSS VDD_SW    VSS VDD_SW    VSS
 
 .. bump map end
 
-On the tile's sign-off workload at TT, a tile draws 8.71 mW (tile sign-off
-run 05, run tile-10-resize), so VDD_SW carries about 70 mW for the eight
-tiles. That workload follows 3 windows in 10 with random keep patterns, so
-a tile at full rate draws more. The top draws 102.6 mW at TT in sign-off run
-07 (run top-11-eco3), of which 84.1 mW are the tiles and SRAMs counted as
-macros, so its own cells draw about 18.5 mW on VDD; that run counted each
-SRAM at 7.25 mW. Sign-off now counts 4 mW per SRAM in all (its Liberty's
-3.25 mW plus 0.75 mW), which is an estimate because the PDK has only an
-abstract model of the SRAM.
+At full rate a tile draws 10.19 mW at TT (tile sign-off run 09, run
+tile-13-skew). That is the testbench run ``full_rate``, in which windows
+follow back to back and every byte is kept, so VDD_SW carries about 81.5 mW
+for the eight tiles. TOPPOWER_SENTENCE Sign-off counts 4 mW per SRAM in all
+(its Liberty's 3.25 mW plus 0.75 mW), which is an estimate because the PDK
+has only an abstract model of the SRAM.
 
 Power intent and the board regulator
 ------------------------------------
@@ -437,9 +438,10 @@ The board switches VDD_SW through a four-phase handshake with the block.
    raises ``pwr_tiles_ready`` within 40 ``clk`` cycles. Software must then
    load the tables again.
 
-In the power-down simulation on the final netlists, ``pwr_off_ack`` rose 185
-cycles after ``pwr_off_req`` with four rows to drain, and
-``pwr_tiles_ready`` rose 22 cycles after ``pwr_off_req`` fell.
+In the power-down simulation on the final netlists of runs tile-13-skew and
+top-14-build, ``pwr_off_ack`` rose 185 cycles after ``pwr_off_req`` with four
+rows to drain, and ``pwr_tiles_ready`` rose 22 cycles after ``pwr_off_req``
+fell.
 
 The regulator must meet these rules:
 
@@ -575,21 +577,20 @@ these results at the ports.
 Reading the tile's LEF
 ----------------------
 
-In the hand-off of run top-11-eco3 the tile's LEF is one obstruction over the
-whole tile on M1 to M5 and M8, with its 253 signal pins on M5 along the top
-edge and its VDD_SW and VSS pins on M8. It has no obstruction on M6 and M7,
-because that top routes across the tiles on those layers between the tile's
-own shapes, among them the tile's own signal wires on M6. The flow now
-routes the tile's signals on M2 to M5, so in the next layout the tile's M6
-and M7 hold only its straps. A tool that reads the tile's LEF (a
-router, an extractor or a DRC run on the top's DEF) must also read
-``dre_tile_open_shapes.csv``. Each line gives a layer and a rectangle
-(``layer,x0,y0,x1,y1`` in um, in the tile's own coordinates), and you add it
-as an obstruction at every tile instance. For the tile of run tile-10-resize
-the file holds 2,343 shapes on M6 and 46 on M7, each also on the cut layer
-above it (V6 or V7). Every tile is placed upright (``R0``), so the offset is
-the instance's origin in the DEF. A tool that reads the LEF alone sees the
-open layers free over the tiles and can short a wire to the tile's straps.
+The tile's LEF is one obstruction over the whole tile on M1 to M5 and M8,
+with its 253 signal pins on M5 along the top edge and its VDD_SW and VSS pins
+on M8. It has no obstruction on M6 and M7, because the top routes across the
+tiles on those layers between the tile's own shapes. The tile routes its
+signals on M2 to M5, so its M6 and M7 carry only its power straps. A tool
+that reads the tile's LEF (a router, an extractor or a DRC run on the top's
+DEF) must also read ``dre_tile_open_shapes.csv``. Each line gives a layer and
+a rectangle (``layer,x0,y0,x1,y1`` in um, in the tile's own coordinates), and
+you add it as an obstruction at every tile instance. For the tile of run
+tile-13-skew the file holds 56 straps on M6 and 46 on M7, each also on the
+cut layer above it (V6 or V7). Every tile is placed upright (``R0``), so the
+offset is the instance's origin in the DEF. A tool that reads the LEF alone
+sees the open layers free over the tiles and can short a wire to the tile's
+straps.
 
 Scan and test mode
 ------------------
@@ -606,11 +607,11 @@ once per flip-flop.
    * - Chains
      - Flip-flops
      - Shifted data at ``scan_out``
-   * - Top, 0 to 5
+   * - Top, 0, 1, 3 and 5
      - 1,389 each
      - inverted
-   * - Top, 6
-     - 1,390
+   * - Top, 2, 4 and 6
+     - 1,390 each
      - true
    * - Tile, chains 0 to 3 of each tile
      - 1,371 each
@@ -619,10 +620,10 @@ once per flip-flop.
      - 1,372
      - true
 
-Chain 5 of the top ends in its run of ``reg_clk`` flip-flops, behind a
+Chain 4 of the top ends in its run of ``reg_clk`` flip-flops, behind a
 ``DLLx1`` lockup latch clocked by ``clk``. The lengths are those of the final
-netlists of runs tile-10-resize and top-11-eco3, on which ``make scan-sim``
-shifts a random stream through every chain intact.
+netlists of runs tile-13-skew and top-14-build, on which ``make scan-sim``
+shifts a random stream through every chain intact (47 of 47 chains).
 
 To shift, set ``scan_en`` and ``test_mode`` to 1 and run ``clk`` and
 ``reg_clk`` at up to 200 MHz. ``test_mode`` enables every clock gate and
@@ -659,19 +660,13 @@ The block deviates from the requirements as follows.
   20.
 * The top has 33,815 cells of its own after synthesis (run top-06-route),
   against an estimate of 17,000 and under the ceiling of 34,000.
-* The signed-off layout (run top-11-eco3) predates the repair of the
-  register port's capture. In it the ``clk`` domain takes ``reg_we``,
-  ``reg_addr`` and ``reg_wdata`` two ``clk`` edges (1,776 ps) after the first
-  synchronizer stage samples ``reg_req``, which is less than their 2.0 ns
-  budget. With that layout, drive them in a ``reg_clk`` cycle before the one
-  in which ``reg_req`` rises. Its constraints bound every path between the
-  clocks to one ``reg_clk`` period.
-* In the signed-off layout the top routes signals over the tiles on M6 as
-  well as M7, beside the tiles' own M6 wires. Each level was extracted alone,
-  so no timing run of that layout holds the coupling between a top wire and
-  a tile wire.
-* The static drop was judged with each tile at its sign-off workload (3
-  windows in 10, random keep patterns), not at full rate.
-* Sign-off's DRC of the top draws a sample of windows, not the whole die.
+* Each level was extracted alone, so no timing run holds the coupling
+  between a top wire on M6 or M7 and the tile's wires below it. With every
+  free M6 and M7 track over the tile of run tile-13-skew filled by floating
+  wires (``scripts/tile_top_fill_margin.py``), the tile's worst setup at SS
+  falls from +13.36 to +9.66 ps and its worst hold at FF stays at +7.3 ps.
+  With the fill's capacitance counted twice, as for a neighbour switching
+  against the tile wire, setup reads -0.94 ps.
+STATICDROP_BULLET* Sign-off's DRC of the top draws a sample of windows, not the whole die.
 * The hand-off has no LEF or Liberty of the top itself. The chip must take
   the block from its GDS, netlist, SPEF and SDC.

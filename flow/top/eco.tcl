@@ -48,24 +48,15 @@ proc notch_box {} {
 
 # time on the routed top's extraction, made in a session of its own
 source $::env(FLOW_DIR)/common/extract.tcl
+# estimate every net from placement, then put the routed extraction over it
+# The nets that the repairs change are estimated again from placement; the rest keep their extraction. With the wire RC
+# set and no parasitics source, round 1 timed every net that it changed or made on wire-load models (EST-0027), with no
+# wire at all: run top-14-build's round 1 estimated -26.1 ps and read -107.8 ps routed, and the BUFx2 wire buffers of its
+# repair_design drove routed wires with edges of up to 0.517 ns at SS (sign-off run 08 of the top, 15 pins over 0.32 ns).
 if {!$resume} {
-  if {$round == 1} {
-    read_routed_spef $::env(BUILD_DIR)/$eco_spef
-
-    # estimate the nets that the repairs below change, on the same per-layer rules as the stages before routing
-    # Without them repair_design stops (RSZ-0089) before it can size a buffer for a wire.
-    # This sets the wire RC only, and no parasitics source: round 1's repairs then timed every net they changed or made
-    # on wire-load models (EST-0027 in its log), with no wire at all, and read -15.5 ps where the routed result read
-    # -131.9 ps. Round 2 sets the source.
-    set_parasitic_estimates
-  } else {
-    # estimate every net from placement, then put the routed extraction over it
-    # The nets that the repairs change are estimated again from placement; the rest keep their extraction. On run
-    # top-09-build's round 1 result, placement estimates alone read -85.0 ps where the extraction reads -131.9 ps.
-    set_parasitic_estimates
-    estimate_parasitics -placement
-    read_routed_spef $::env(BUILD_DIR)/$eco_spef
-  }
+  set_parasitic_estimates
+  estimate_parasitics -placement
+  read_routed_spef $::env(BUILD_DIR)/$eco_spef
 }
 proc report_slack {label} {
   foreach mode {func shift} {
@@ -154,7 +145,7 @@ proc access_nets {access_file} {
 # (DRT-1231 at the start of, or during, the router's 2nd pass, after about 3,500 s each). Each such net was driven by a
 # hold buffer of the clock-tree stage and kept its wires through the round's edits; one of the three lay next to none of
 # the round's new or moved cells. A resumed route therefore takes the wires off every scan-input net that still has them
-# (9,310 of 49,598 routed nets in that checkpoint), and routes them again on their guides.
+# (9,310 of 49,598 routed nets in that checkpoint), and routes them again on their guides; so does every round.
 proc routed_scan_input_nets {} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -661,6 +652,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires taken off $touched nets"
+foreach name [routed_scan_input_nets] { odb::dbWire_destroy [[$block findNet $name] getWire] }
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${eco_out}_congestion.rpt
 # a checkpoint of the repaired and legalized database before detailed routing, for reading its cells and timing when a
