@@ -277,10 +277,10 @@ Overflow is from global routing.
      - not run
      - not measured
    * - top-14-build
-     - Top built on the tile of run tile-13-skew (signed off), to the detailed route; grid ECO and timing ECO rounds not yet run
-     - -59.9 ps (probe, extracted, func, SS)
-     - -8.07 ns
-     - -43.3 ps (probe, extracted, FF)
-     - 61 congested gcells at global route; 1 router marker after the detailed route
-     - not run
+     - Top built on the tile of run tile-13-skew (signed off): detailed route, grid ECO, timing ECO round 1 routed again, Vt ECO, final stage and GDS; sign-off run 08 fails slack, electrical and clocks
+     - -2.0 ps (sign-off run 08, func, SS; -59.9 ps routed before the ECOs, -107.8 ps after round 1)
+     - -2.0 ps
+     - +4.0 ps (sign-off run 08, FF)
+     - 61 congested gcells at global route; 0 router markers after round 1
+     - pass (sign-off run 08)
      - not measured

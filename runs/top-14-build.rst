@@ -184,8 +184,8 @@ changed no wire:
 
 The one endpoint left under zero is the enable of
 ``gen_tile_clock[3].u_clock_gate`` at -2.0 ps: the register
-``gen_tile_clock[0].u_clock_gate.enable``, which synthesis shares between the
-gates of tiles 0 to 3, drives it through three SLVT buffers, and the last
+``gen_tile_clock[0].u_clock_gate.enable``, which synthesis merged with the
+enable register of tile 3's gate, drives it through three SLVT buffers, and the last
 wire (27.4 fF) edges the enable at 206.8 ps. Every cell of the path is SLVT;
 the gate's clock pin sits on the trunk, 410 ps ahead of the register's.
 Mending it needs a larger buffer or a copy of the register, that is, a

@@ -17,16 +17,42 @@ under the spine channel, tiles 4 to 7 up the left arm beside the trunk
 channel, and the top's logic and both SRAMs fill the elbow. Each tile
 (123.984 x 77.490 um, all 253 signal pins on its top edge) is the same
 hardened block, placed upright eight times. The picture is of run
-top-11-eco3 (the third timing ECO round); `make top-route-picture` draws it
-from the current `final.gds`.
+top-14-build (timing ECO round 1 and the Vt ECO); `make top-route-picture`
+draws it from the current `final.gds`.
 
 ## Status
 
 Only a `signoff` run that ends in `SIGNOFF PASS` at every level is a
 sign-off of the design. **The current sources are not signed off at the
-top**: their top layout (run top-14-build) is routed in detail but has not
-been through its timing ECO rounds or a sign-off run. They differ from
-the last layout that passed at both levels in four ways:
+top.** Their top layout, run top-14-build, went through detailed routing,
+the grid ECO, timing ECO round 1 (its nets routed again) and a Vt ECO that
+changes no wire. Top sign-off run 08 on it (scripts of commit 1232c7b and
+later, up to 3e4af3b; `runs/signoff-top-08.rst`) ends in
+`SIGNOFF FAIL kuching_dre (not signed off): 27 passed; failed: slack, clocks, electrical`. Three checks miss:
+
+* slack: setup -2.0 ps at SS in func and tiles_off on one endpoint, the
+  enable of `gen_tile_clock[3]`'s clock gate, which the enable register of
+  tile 0's gate (synthesis merged the two) reaches through three SLVT buffers
+  and a 27 fF wire (a 207 ps edge);
+* electrical: 15 pins over the 0.32 ns slew limit at SS (8 at TT and FF),
+  worst `place13979/A` at 0.517 ns. Ten of them are driven by `BUFx2` wire
+  buffers that ECO round 1's `repair_design` put in while it timed its new
+  nets on wire-load models, with no wire;
+* clocks: port skew of `clk` 103.2 ps at SS (100.0 at TT, 97.2 at FF)
+  against 44.4 ps: tile 6's `iso_n_tile` register is clocked 103 ps after
+  the mean of the 247 port registers (one register over at SS, two at TT
+  and FF).
+
+Every other check passes, among them the bench (16 of 16), the gate-level
+simulation of the final netlist (24 of 24, the register port's run
+`regs+reg_timing` included), the planted rate fault (caught), the static drop
+at the tile's full-rate power (1.17% on VDD, 1.40% on VDD_SW and 1.37% on
+VSS against 1.6%), DRC and LVS. Commit ff15657 mends the cause of the slew
+misses in round 1 (placement estimates for the nets that its repairs change);
+its result is not built yet (see Open).
+
+The current sources differ from the last layout that passed at both levels
+in four ways:
 
 * the register port takes `reg_we`, `reg_addr` and `reg_wdata` four `clk`
   edges after the first sample of `reg_req` (3,552 ps), not two (1,776 ps,
@@ -56,8 +82,8 @@ at SS, TT and FF against 44.4 ps (run 08: 46.1 ps at SS), since the clock
 buffers above the late port registers are now SLVT. Slew reads at most 0.319
 ns against 0.32 ns (run 08: 0.367 ns), since the loads of the two SLVT
 BUFx24 buffers are split over BUFx6f buffers. Setup is +13.4 ps, hold +7.2
-ps, power 10.19 mW and the static drop 0.102%. The top has not yet been
-built on this tile.
+ps, power 10.19 mW and the static drop 0.102%. The top of run top-14-build
+is built on this tile.
 
 The last layout that passed at both levels is the tile of run tile-10-resize
 (tile sign-off runs 05 and 06, the latter with `--release`; run
@@ -77,9 +103,11 @@ nets, and scan chains that start and end within 75 um of their ports. Three
 timing ECO rounds on its routed database followed (`make top-eco`,
 `top-eco2`, `top-eco3`), each routed again in detail. Rounds 2 and 3 carry
 edits named for that database (cells and nets by name), which a rebuilt
-database does not hold: the stage names each one that it does not find and
-leaves it out. The rounds stay in the tree for the next layout; round 2 ran
-with the scripts of commit c19e422 and round 3 with those of commit 60fc77c.
+database does not hold, and its generated names (`wire26630`, `place13972`)
+can name other cells in a new database. The current build therefore stops
+after round 1 and a Vt ECO (`make top-vt`). Rounds 2 and 3 stay in the tree,
+outside the build; round 2 ran with the scripts of commit c19e422 and round 3
+with those of commit 60fc77c.
 
 RTL was frozen at commit b1032a9. Four changes followed, each with the
 report that called for it: e7a8846 (the tile's assertions wait for the first
@@ -95,7 +123,7 @@ report, a review or a failing test, named in its commit.
 Each figure in the table names its run: the tile's come from run
 tile-10-resize (the same tile as run tile-11-rebuild) and its sign-off runs
 05 and 07, or from run tile-13-skew and its sign-off run 09 (or run
-tile-12-m5 and sign-off run 08) where the row says so, the top's from run top-11-eco3 and its sign-off runs 06 and 07, or
+tile-12-m5 and sign-off run 08) where the row says so, the top's from run top-14-build and its sign-off run 08 (the current sources) or run top-11-eco3 and its sign-off runs 06 and 07, or
 from the earlier runs that the row names (run top-10-eco2 and sign-off run
 05, scripts of commit c19e422; run top-09-build and sign-off run 04, scripts
 of commit 0ac868a; run top-07-grid and sign-off run 03). Sign-off figures are
@@ -103,28 +131,28 @@ recorded in `runs/signoff.csv`, and each run has a record in `runs/`.
 
 | Target (specification) | Measured | Where it comes from |
 |---|---|---|
-| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile: setup +12.2 ps in func at SS, routed and extracted (runs tile-10-resize and tile-11-rebuild); +13.4 ps routed on M2 to M5 (run tile-13-skew, sign-off run 09; +13.3 ps in run tile-12-m5, sign-off run 08). Top: -125.4 ps on 537 endpoints (run 03); -131.9 ps after ECO round 1 (sign-off run 04); -24.4 ps on 2 endpoints, the skid gate's enable, after round 2 (sign-off run 05); **+13.4 ps in func and tiles_off after round 3 (sign-off runs 06 and 07, run top-11-eco3; the flow's extraction also +13.4 ps)**, from `u_compose.gen_prefix[2]`'s gate enable register to `u_compose.pair_map[7]`; output setup +38.5 ps. Paths to and from the SRAMs are estimates: the kit's `fakeram_256x64` has one timing view, used at every corner with a 10% derate | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 03 to 07 (`runs/signoff-top-06.rst`) |
-| Hold at FF, 8 ps uncertainty | Tile: +1.08 ps (runs tile-10-resize and tile-11-rebuild); +7.9 ps after the hold ECO of run tile-12-m5, +7.2 ps in run tile-13-skew (sign-off run 09). Top: -189.9 ps on 1,105 endpoints (run 03); -3.5 ps after ECO round 1 on the old tile views (sign-off run 04); -12.1 ps on 2 endpoints after round 2 (sign-off run 05); **+4.5 ps in every mode after round 3 (sign-off runs 06 and 07)**, `tbl_data[27]` to `u_regs.access_addr[0]`'s scan input; +8.8 ps at TT, +13.5 ps at SS. SRAM paths are estimates, as for setup | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 03 to 07 |
-| Clock: port registers within 5% of the period of the mean arrival, clock pin slew 60 ps at TT | Tile: 33.4, 34.1 and 37.0 ps at SS, TT and FF against 44.4 ps (0 of 6,856 port registers over), clock pin slew 18.9 ps at TT (tile sign-off run 09; run 08 read 46.1 ps at SS). Top: port skew of `clk` 149.9 ps and clock pin slew 212.7 ps in run 03; **30.4, 36.5 and 40.1 ps at SS, TT and FF (0 of 247 port registers over 44.4 ps), `reg_clk` 45.1 ps against 200 ps, clock pin slew 48.0 ps, every item of `clocks` passes (sign-off runs 06 and 07)** | tile sign-off runs 08 and 09; top sign-off runs 03 to 07 |
+| Core clock 888 ps at SS with 5% OCV and 27 ps uncertainty | Tile: setup +12.2 ps in func at SS, routed and extracted (runs tile-10-resize and tile-11-rebuild); +13.4 ps routed on M2 to M5 (run tile-13-skew, sign-off run 09; +13.3 ps in run tile-12-m5, sign-off run 08). Top: **-2.0 ps at SS in func and tiles_off on 1 of 20,789 endpoints, the enable of `gen_tile_clock[3]`'s gate (sign-off run 08, run top-14-build; the flow's extraction also -2.0 ps)**; +129.2 ps at TT, shift +1,727.9 ps. The earlier layout read +13.4 ps after its third ECO round (sign-off runs 06 and 07, run top-11-eco3), -24.4 ps after its second (run 05) and -131.9 ps after its first (run 04). Paths to and from the SRAMs are estimates: the kit's `fakeram_256x64` has one timing view, used at every corner with a 10% derate | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 03 to 08 (`runs/signoff-top-08.rst`) |
+| Hold at FF, 8 ps uncertainty | Tile: +1.08 ps (runs tile-10-resize and tile-11-rebuild); +7.9 ps after the hold ECO of run tile-12-m5, +7.2 ps in run tile-13-skew (sign-off run 09). Top: **+4.0 ps at FF in every mode (sign-off run 08, run top-14-build)**, `prefix_2[8]` to `prefix_6[8]`; +4.6 ps at TT, +5.5 ps at SS. The earlier layout read +4.5 ps (sign-off runs 06 and 07). SRAM paths are estimates, as for setup | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 03 to 08 |
+| Clock: port registers within 5% of the period of the mean arrival, clock pin slew 60 ps at TT | Tile: 33.4, 34.1 and 37.0 ps at SS, TT and FF against 44.4 ps (0 of 6,856 port registers over), clock pin slew 18.9 ps at TT (tile sign-off run 09; run 08 read 46.1 ps at SS). Top: **port skew of `clk` 103.2, 100.0 and 97.2 ps at SS, TT and FF against 44.4 ps, fails on tile 6's `iso_n_tile` register (1 of 247 port registers over at SS, 2 at TT and FF); `reg_clk` 39.8 ps against 200 ps, clock pin slew 47.2 ps at TT (sign-off run 08, run top-14-build)**. The earlier layout read 30.4, 36.5 and 40.1 ps, with every item of `clocks` passing (sign-off runs 06 and 07) | tile sign-off runs 08 and 09; top sign-off runs 03 to 08 |
 | Modes func, tiles_off, shift | Both levels timed by sign-off in every mode on extracted parasitics | as above |
-| Eight bytes per cycle (`bytes_per_kcycle` 8000) | 8000; the planted fault `slow_read_side` (one read cycle lost in 64) reads 7874 and fails the run | testbench run `workload`, sign-off bench check at both levels, `signoff --only faults` at commit 4085b39 |
-| Register port: address, write flag and data may trail `reg_req` by up to 2.0 ns | 280 accesses with the bus changing 1.93 ns after the request, every one of 32 `clk` phase bins met by writes and reads, all read back and `ERROR` 0; fails on the RTL before commit 9ba5c8f; not yet run on a netlist of the current sources | testbench run `regs+reg_timing` (`tb/README.rst`) |
+| Eight bytes per cycle (`bytes_per_kcycle` 8000) | 8000; the planted fault `slow_read_side` (one read cycle lost in 64) reads 7874 and fails the run | testbench run `workload`, sign-off bench check at both levels; the top's sign-off run 08 (`faults`) |
+| Register port: address, write flag and data may trail `reg_req` by up to 2.0 ns | 280 accesses with the bus changing 1.93 ns after the request, every one of 32 `clk` phase bins met by writes and reads, all read back and `ERROR` 0; fails on the RTL before commit 9ba5c8f; passes on the RTL and on the final netlist of run top-14-build with the tile of run tile-13-skew | testbench run `regs+reg_timing` (`tb/README.rst`); sign-off run 08's bench and gatesim (24 of 24) |
 | One idle cycle after each 288-byte row | 7784 of 7784 offered (`gap_bytes_per_kcycle`) | testbench run `rate_gap` |
 | Carry update in one cycle, true start back within 11 cycles | 10 cycles (RTL structure, tile assertion on every window) | `doc/specification.rst`, "Cycle budget" |
 | Tile about 26,000 cells, `NSTATES` 12 to 20 | 28,238 synthesized at `NSTATES` 20 (run tile-09-rebuild), 30,171 routed (without fill and taps, run tile-10-resize) | tile synthesis and run tile-10-resize |
-| Top about 17,000 cells of its own, ceiling 34,000 | 33,815 synthesized as sign-off counts them (33,825 in the flow's report, which counts the 8 tiles and 2 SRAMs; over the estimate, under the ceiling), 48,542 routed (fill and taps left out) in run top-07-grid, 53,882 in run top-11-eco3's final netlist (sign-off counts 53,872 placed cells) | synthesis of run top-06-route, runs top-07-grid and top-11-eco3 (`final_cells.rpt`) |
-| SLVT at most 28% of cells | tile 3.2%, top 4.8% of the final netlists (fill and taps left out; top of run top-11-eco3); tile 3.5% of 30,433 cells in run tile-13-skew | `flow/common/cell_report.py` on both `final.v` |
+| Top about 17,000 cells of its own, ceiling 34,000 | 33,815 synthesized as sign-off counts them (33,825 in the flow's report, which counts the 8 tiles and 2 SRAMs; over the estimate, under the ceiling), 48,542 routed (fill and taps left out) in run top-07-grid, 53,882 in run top-11-eco3's final netlist, 52,188 in run top-14-build's | synthesis of run top-06-route, runs top-07-grid, top-11-eco3 and top-14-build (`final_cells.rpt`) |
+| SLVT at most 28% of cells | tile 3.5% of 30,433 cells (run tile-13-skew), top 6.9% of 52,188 (run top-14-build), fill and taps left out; 3.2% and 4.8% in runs tile-10-resize and top-11-eco3 | `flow/common/cell_report.py` on both `final.v` |
 | Tile utilization 58% | 56.4% routed (5,173.2 um2 of cells and taps in 9,177 um2, run tile-10-resize); 56.6% (5,193.8 um2) in run tile-13-skew; within the final band of 56 to 60% | floorplan check on the tile's `final.odb` (`scripts/check_floorplan.tcl`), also its pins, layers and 5 chains of 1,371 or 1,372 |
-| Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (run top-11-eco3) |
-| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.095% on VDD_SW, 0.098% on VSS at 10.05 mW on the full-rate run (tile sign-off run 07), 0.100% at 10.15 mW routed on M2 to M5 (run 08), 0.101% on VDD_SW and 0.102% on VSS at 10.19 mW (run 09); 0.082% and 0.103% at 8.71 mW on the earlier workload (run 05). Top, with each tile at 8.71 mW, not yet judged at 10.19 mW (VDD_SW, which feeds only the tiles, scales to 1.40% by linearity; VSS was not judged): 1.455% on VDD, 1.196% on VDD_SW and 1.471% on VSS (10.2, 8.37 and 10.3 mV; every `ir` item passes) on run top-11-eco3, as on runs top-09-build and top-10-eco2, with each SRAM counted at 7.25 mW, the count of those runs (sign-off now counts 4 mW per SRAM, an estimate, since the kit's SRAM model is abstract); run 03 read 136.6% on VDD at rows that no M5 strap reached | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 04 to 07 (`runs/signoff-top-06.rst`) |
-| Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlist of run top-11-eco3. An earlier version of the check read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
-| Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists; the tile's 5 chains also on run tile-13-skew's netlist (`make scan-sim-tile`) | `make scan-sim` (runs tile-10-resize and top-11-eco3), tile floorplan check |
-| Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists; on run tile-13-skew's tile netlist alone and inside the synthesized top (`scripts/power_sim.py --bench tile_xcheck` and `top_xcheck`) | `make xcheck` (runs tile-10-resize and top-09-build after its timing ECO); `make xcheck-netlist` on run top-11-eco3 |
-| Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists; on the synthesized top with run tile-13-skew's tile netlist (`scripts/power_sim.py --bench power`, 538 s) | `make power-sim` (runs tile-10-resize and top-09-build after its timing ECO); `make power-sim-netlist` on run top-11-eco3 |
-| UPF for both domains, read by a tool | read by OpenROAD; the check traces each clamp's enable back to `iso_n`; passes on the top's `final.odb` of run top-11-eco3 | `make upf-check`, its test with seven broken copies |
+| Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (runs top-11-eco3 and top-14-build) |
+| Static IR at most 3% per rail at 1.25 times the heaviest load (0.8% tile, 1.6% top) | Tile: 0.095% on VDD_SW, 0.098% on VSS at 10.05 mW on the full-rate run (tile sign-off run 07), 0.100% at 10.15 mW routed on M2 to M5 (run 08), 0.101% on VDD_SW and 0.102% on VSS at 10.19 mW (run 09); 0.082% and 0.103% at 8.71 mW on the earlier workload (run 05). Top, with each tile at the 10.19 mW of its full-rate run and each SRAM at 4 mW (an estimate, since the kit's SRAM model is abstract): **1.17% on VDD, 1.40% on VDD_SW and 1.37% on VSS (8.20, 9.79 and 9.58 mV; every `ir` item passes) on run top-14-build (sign-off run 08)**. Run top-11-eco3 read 1.455%, 1.196% and 1.471% with each tile at 8.71 mW and each SRAM at 7.25 mW, the counts of that run | tile sign-off runs 05, 07, 08 and 09; top sign-off runs 04 to 08 (`runs/signoff-top-08.rst`) |
+| Every tile output clamped | The clamp check follows all 938 tile output bits and each tile's enable to its own register of `iso_n`; passes on the top's final netlists of runs top-11-eco3 and top-14-build. An earlier version of the check read only 34 bits of OpenROAD's netlists | `scripts/check_clamps.py`, its test with five planted faults |
+| Scan chains balanced, levels within 5% | tile 5 chains of 1,371 or 1,372; every one of the 47 chains shifts a random stream intact on the final netlists (runs tile-13-skew and top-14-build) | `make scan-sim` (also on runs tile-10-resize and top-11-eco3), tile floorplan check |
+| Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists; on run tile-13-skew's tile netlist alone and inside the synthesized top (`scripts/power_sim.py --bench tile_xcheck` and `top_xcheck`) | `make xcheck` (runs tile-10-resize and top-09-build after its timing ECO, and tile-13-skew with top-14-build); `make xcheck-netlist` on run top-11-eco3 |
+| Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists; on the synthesized top with run tile-13-skew's tile netlist (`scripts/power_sim.py --bench power`, 538 s) | `make power-sim` (runs tile-10-resize and top-09-build after its timing ECO, and tile-13-skew with top-14-build); `make power-sim-netlist` on run top-11-eco3 |
+| UPF for both domains, read by a tool | read by OpenROAD; the check traces each clamp's enable back to `iso_n`; passes on the top's `final.odb` of runs top-11-eco3 and top-14-build | `make upf-check`, its test with seven broken copies |
 | Flat timing of the whole design | **passes** on sign-off run 06's data (run top-11-eco3, the same data as run 07) with the tile's sign-off run 05: setup +13.4 ps at SS in func and tiles_off, hold +1.1 ps at FF in func and shift (paths inside the tiles, as the tile alone; the next endpoints in the report, outside the tiles, +14.9 ps), +4.5 ps in tiles_off; shift setup +1,858 ps. Run 05's data read setup -24.4 ps and hold -4.1 ps (into tile 1's `ts_state`), run 04's -131.9 and -27.7 ps | `make flat-sta` (`FLAT_TOP_OUT` at a copy of sign-off run 06's folder, 7 sessions, 1,346 s) |
-| Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage at both levels (tile sign-off run 07; top `--only coverage` at commit 4085b39) |
-| Mutants 26 of 30, 14 of 20 in control logic | tile 29 and 20, top 26 and 17 (the same seven survivors as before the register port repair); every survivor argued equivalent in the bench documents | tile sign-off run 07; top `signoff --only mutants` at commit 4085b39 |
+| Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage at both levels (tile sign-off run 07; top sign-off run 08) |
+| Mutants 26 of 30, 14 of 20 in control logic | tile 29 and 20, top 26 and 17 (the same seven survivors as before the register port repair); every survivor argued equivalent in the bench documents | tile sign-off run 07; top sign-off run 08 |
 
 Closed: the specification and interface, the reference model and its cases,
 the full-size RTL at `NSTATES` 20 with the register port's late capture,
@@ -132,9 +160,12 @@ both testbenches (every mutant survivor killed or argued equivalent; the
 top's register timing run and the tile's full-rate run), constraints for
 every mode (shift written from the tester's behaviour), the tile's flow to
 GDS with its ECO stages, the top's flow to a merged GDS with the clock
-distribution along the L, the grid ECO and three timing ECO rounds, the
-sign-off of the current sources' tile (tile runs 09 and 10, the latter with
-`--release`), both levels' sign-off of the earlier layout (tile runs 05 and 06, top run 07),
+distribution along the L, the grid ECO, the timing ECO rounds and the Vt
+ECO, the sign-off of the current sources' tile (tile runs 09 and 10, the
+latter with `--release`), the items of the current top that sign-off run 08
+passes (among them the register port's test on the final netlist, the
+planted rate fault and the static drop at the tile's full-rate power), both
+levels' sign-off of the earlier layout (tile runs 05 and 06, top run 07),
 flat timing of both levels on that data, the hand-off views of that layout
 (`make handoff`, 29 files) and the integration notes (`doc/integration.rst`),
 and the project's own checks (flat timing, scan shift, four-state reset and
@@ -145,22 +176,22 @@ fill of the layers above it), each seen to fail on a bad input.
 
 Open, largest first:
 
-- The top of the current sources is not finished, so they are not signed off
-  at the top, and the register port's test has not run on a final netlist.
-  Run top-14-build is built on the signed-off tile of run tile-13-skew. It
-  is routed in detail: 1 router marker, an M2 spacing to an obstruction, and
-  671,877 um of wire. On its extraction, func setup reads -59.9 ps (TNS
-  -8.07 ns) at SS and hold -43.3 ps (TNS -0.95 ns) at FF; run top-09-build
-  read -122.0 and -55.8 ps at the same point. Still to do: the grid ECO,
-  the timing ECO rounds, the final stage, the top's sign-off, flat timing
-  and the project's own checks on the top. Rounds 2 and 3 carry named
-  edits for run top-09-build's database, which this database does not hold.
-- The top's static drop at the tile's full-rate power is not judged. VDD_SW,
-  which only the tiles load, scales from sign-off run 07 to 1.40% at the
-  10.19 mW of tile sign-off run 09. VSS, 1.471% at 8.71 mW per tile, also
-  carries the tiles' extra 11.8 mW. Run top-14-build keeps the same grid,
-  so if VSS fails there, the grid changes and the top is built again from
-  its grid stage.
+- The top of the current sources is not signed off. Top sign-off run 08 on
+  run top-14-build misses setup by 2.0 ps on the enable of
+  `gen_tile_clock[3]`'s gate, slew on 15 pins (worst 0.517 ns against 0.32
+  ns at SS) and port skew on tile 6's `iso_n_tile` register (103.2 ps
+  against 44.4 ps at SS). The slew misses come from ECO round 1, which timed
+  the nets that its repairs made on wire-load models; commit ff15657 gives
+  it placement estimates, as rounds 2 and 3 had. Round 1 with that change
+  is not built: a run of it on the grid ECO's database (estimate +2.2 ps on
+  the same gate enable, 1,121 hold buffers, 1,420 nets and 9,353 scan-input
+  nets to route again) had not finished routing, and its result is not
+  recorded. Still to do for the top: that route, a repair
+  of the port skew (the register's clock pin moved to an earlier branch of
+  its tree, as run top-09-build's round 2 did by name), a larger driver or a
+  copy of the shared enable register for tile 3's gate, the Vt ECO, the
+  final stage, sign-off, flat timing on that run's data and the hand-off
+  views.
 - Coupling between the levels: each level is extracted alone, and no timing
   run holds the capacitance between a top wire and a tile wire. The tile
   now keeps M6 and M7 free of signals, so the top's wires there run above
@@ -187,7 +218,8 @@ Open, largest first:
   kept off the upstream stages, not as one `make own-checks`.
 - Margins are thin: hold +4.5 ps at FF at the top and +1.08 ps inside the
   tile (earlier layout); the worst slew pin at SS read 0.32 ns against
-  0.32 ns (`place11894/A`); port skew 40.1 ps against 44.4 ps at FF.
+  0.32 ns (`place11894/A`); port skew 40.1 ps against 44.4 ps at FF. Run
+  top-14-build: hold +4.0 ps at FF.
 - The earlier top's tree was aligned on a tile latency of 202.9 ps at SS,
   where the tile's registers see 288.0 ps, so they were clocked about 85 ps
   after the top's. The tree stage of run top-12-m7-trial aligned on 288.0 ps
