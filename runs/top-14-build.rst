@@ -191,5 +191,27 @@ the gate's clock pin sits on the trunk, 410 ps ahead of the register's.
 Mending it needs a larger buffer or a copy of the register, that is, a
 change of wires, and no route fitted in this session.
 
-Not done in this run so far: the final stage, the GDS and the top's
-sign-off.
+Final stage and sign-off
+------------------------
+
+``make top-final`` (``TOP_FINAL_FROM=6_vt``, 423 s) filled the rows, wrote the
+netlist, DEF and SPEF, and timed each mode in a session of its own: func
+and tiles_off setup -2.0 ps at SS, hold +4.0 ps at FF; shift setup
++1,727.9 ps. Its electrical report lists 15 pins over the slew limit at SS,
+the same as sign-off's. The final netlist has 52,188 cells (fill and taps
+left out), 6.9% of them SLVT. The GDS merge followed, and the picture in the
+README is of this GDS.
+
+Top sign-off run 08 (``runs/signoff-top-08.rst``) ends in ``SIGNOFF FAIL
+kuching_dre (not signed off): 27 passed; failed: slack, clocks,
+electrical``. The own checks on the final netlists pass: channels, grid
+rows, clamps, SLVT share, UPF, scan shift (47 of 47 chains), four-state
+reset and power-down simulations.
+
+Left open in this run: the three sign-off misses. Commit ff15657 changes
+ECO round 1 (placement estimates for the nets that its repairs change, and
+the scan-input nets routed again in every round). A run of the changed
+round 1 on the grid ECO's database was started after sign-off: setup
+estimate +2.2 ps (the same gate enable), 1,121 hold buffers, 1,420 nets and
+9,353 scan-input nets off. Its route had not finished when this record was
+written, and its result belongs to a later record.
