@@ -9,12 +9,37 @@ the switched supply VDD_SW. This document gives what you need to place the
 block in the chip, connect it and time it. The ports and their protocols are
 specified in the interface document (Kuching-DRE interface).
 
-The hand-off is the signed-off layout: the tile of run tile-10-resize (tile
-sign-off runs 05 and 06) and the top of run top-11-eco3 (sign-off run 07 of
-the top). That layout was built before the repair of the register port's
-capture and with top wires over the tiles on M6, as Deviations explains.
-Figures below name the run that measured them, and ``make handoff`` writes
-the views again from whatever databases the build folder holds.
+The hand-off is the layout of the current sources, the tile of run
+tile-13-skew and the top of run top-14-build. The tile is signed off (tile
+sign-off run 09, and run 10 with ``--release``). After routing, the top
+went through the grid ECO, one timing ECO round with its nets routed again,
+a Vt ECO that changes no wire, and the final stage. **The top of run
+top-14-build is not signed off.** Top sign-off run 08 on it ends in
+``SIGNOFF FAIL``, and three of its checks miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+   * - ``slack``
+     - Setup -2.0 ps at SS in ``func`` and ``tiles_off`` on one of 20,789
+       endpoints, the enable of ``gen_tile_clock[3].u_clock_gate``
+     - 0 ps
+   * - ``clocks``
+     - Port skew of ``clk`` in ``func`` 103.2, 100.0 and 97.2 ps at SS, TT
+       and FF, on tile 6's ``iso_n_tile`` register
+       (``u_spine_v.gen_tile[2].u_clamp``)
+     - 44.4 ps
+   * - ``electrical``
+     - 15 pins over the slew limit at SS and 8 at TT and FF, the worst
+       ``place13979/A`` at 0.517 ns at SS
+     - 0.32 ns
+
+Every other check of that run passes. Figures below name the run that
+measured them, and ``make handoff`` writes the views again from whatever
+databases the build folder holds.
 
 Hand-off views
 --------------
@@ -75,10 +100,10 @@ was built with if it is not ``build/views``.
 
 The clamp check passes on the final netlist of run top-14-build. All 938 tile
 output bits pass a clamp, and each tile's clamps take ``iso_n`` through a
-register of their own. The power-down simulation passes on the synthesized top and on the final
-netlists of runs tile-13-skew and top-14-build. It switches VDD_SW off with
-four rows accepted, sees no unknown value past the clamps, and checks the
-rows after power-up against the reference model.
+register of their own. The power-down simulation passes on the synthesized
+top and on the final netlists of runs tile-13-skew and top-14-build. It
+switches VDD_SW off with four rows accepted, sees no unknown value past the
+clamps, and checks the rows after power-up against the reference model.
 
 Outline
 -------
@@ -382,8 +407,9 @@ top's own area (the channels included) is VDD or VSS in turn, and one that
 straddles a tile and the top's area is VSS. A bump wholly over a tile is
 VDD_SW if the tile has at least two straddling VSS bumps. Otherwise the
 tile's own bumps alternate between VDD_SW and VSS, with VDD_SW on the one
-nearest its middle, because a tile draws as much current on VSS as on VDD_SW.
-This applies to tiles 0 to 3 and 7. The map below gives each bump's net by its
+nearest its middle, so that its ground current, as large as its VDD_SW
+current, has bumps nearby. This applies to tiles 0 to 3 and 7. The map below
+gives each bump's net by its
 centre in um, with the vertical arm in the three left columns and the
 horizontal arm in the two bottom rows. A dot is a site over the notch or off
 the die.
@@ -408,9 +434,31 @@ the die.
 At full rate a tile draws 10.19 mW at TT (tile sign-off run 09, run
 tile-13-skew). That is the testbench run ``full_rate``, in which windows
 follow back to back and every byte is kept, so VDD_SW carries about 81.5 mW
-for the eight tiles. TOPPOWER_SENTENCE Sign-off counts 4 mW per SRAM in all
-(its Liberty's 3.25 mW plus 0.75 mW), which is an estimate because the PDK
-has only an abstract model of the SRAM.
+for the eight tiles. The top draws 107.4 mW at TT on the bench run
+``workload`` in top sign-off run 08, of which 89.4 mW are the tiles and SRAMs
+counted as macros, so its own cells draw about 18.0 mW on VDD. Sign-off
+counts each tile at the 10.19 mW above and each SRAM at 4 mW in all (its
+Liberty's 3.25 mW plus 0.75 mW). The SRAM figure is an estimate, because the
+PDK has only an abstract model of the SRAM.
+
+With those loads, top sign-off run 08 reads the following static drop,
+against the top's share of 1.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Static drop
+     - Worst point
+   * - VDD
+     - 1.17% (8.2 mV)
+     - ``clk_delay_808``
+   * - VDD_SW
+     - 1.40% (9.79 mV)
+     - ``u_tile_0``
+   * - VSS
+     - 1.37% (9.58 mV)
+     - ``u_tile_0``
 
 Power intent and the board regulator
 ------------------------------------
@@ -462,19 +510,11 @@ Clocks and port budgets
 edge. In scan shift both run at 5.0 ns from their own ports. Each clock is
 buffered inside the block, so its registers see it one insertion delay after
 the pin. The delays below are the mean register clock arrival. The top's
-``clk`` figure was measured by sign-off on the routed top of run
-top-09-build, whose clock tree the three ECO rounds of run top-11-eco3
-changed in a few cells only (one port register moved up one level of its
-tree, the skid gate's copies resized); the
-``kuching_dre_clocks.csv`` of the hand-off gives the signed-off database's own
-figures. The top's ``reg_clk`` figure was not recorded for that tree. The
-tile's figure is from tile sign-off run 05 (run tile-10-resize) and assumes a
-``BUFx2_ASAP7_75t_R`` driving its ``clk`` pin, as its constraints do. The
-top's tree was aligned on a tile latency of 202.9 ps at SS, which the tile
-views read on an extraction that left the tile's wires out. The views now
-read 288.0 ps at SS on the tile's final SPEF with the 115.9 ps edge that the
-top's clock gate gives the pin (run top-10-eco2), so the tiles' registers
-are clocked about 85 ps after the top's at SS.
+figures were measured by top sign-off run 08 on the final database of run
+top-14-build, and the ``kuching_dre_clocks.csv`` of the hand-off gives the
+same figures. The tile's figures are from tile sign-off run 09 (run
+tile-13-skew) and assume a ``BUFx2_ASAP7_75t_R`` driving its ``clk`` pin, as
+its constraints do.
 
 .. list-table::
    :header-rows: 1
@@ -484,13 +524,26 @@ are clocked about 85 ps after the top's at SS.
      - TT
      - FF
    * - ``clk`` of the top, from the port
-     - 560.3 ps
-     - 425.8 ps
-     - 347.7 ps
+     - 682.6 ps
+     - 516.2 ps
+     - 418.8 ps
+   * - ``reg_clk`` of the top, from the port
+     - 155.8 ps
+     - 110.2 ps
+     - 85.0 ps
    * - ``clk`` of a tile, from the tile's pin
-     - 300.8 ps
-     - 218.9 ps
-     - 172.5 ps
+     - 306.1 ps
+     - 223.5 ps
+     - 176.7 ps
+
+The top's tree was aligned at SS only, on the tile latency of the tile
+views (292.8 ps). The views read it on the tile's final SPEF with a 115.9 ps
+edge at the tile's clock pin, an edge that flat timing measured on the data
+of top sign-off run 04 and that was not measured again on this layout. At
+the tree stage of run top-14-build the tile clock pins were reached at 379.5
+to 402.5 ps and the top's registers at a mean of 688.6 ps, so the tiles'
+registers are clocked between about 16 ps before and 7 ps after the top's
+mean at SS.
 
 Every port budget counts from the mean register clock arrival, not from the
 clock pin. An input budget of 400 ps means that the chip's data may reach the
@@ -554,8 +607,9 @@ can first be seen there, and that path is bounded to one ``reg_clk`` period.
 Neither crossing has a hold check. In ``tiles_off`` the tile clock gates and
 the clamps are held closed.
 
-Sign-off runs 06 and 07 of the top (run top-11-eco3, the same data) read
-these results at the ports.
+Top sign-off run 08 (run top-14-build) read the following results at the
+ports. The setup and port skew misses of ``func`` are given at the start of
+this document.
 
 .. list-table::
    :header-rows: 1
@@ -563,16 +617,42 @@ these results at the ports.
    * - Check
      - Result
    * - Setup, ``func`` and ``tiles_off``, SS
-     - +13.4 ps (an internal path); outputs +38.5 ps, worst ``scan_out[25]``
-       from tile 3's chain end
+     - Outputs +22.7 ps in ``func``, worst ``scan_out[22]`` from tile 3's
+       ``iso_n_tile`` register, and +189.8 ps in ``tiles_off``
    * - Hold, every mode, FF
-     - +4.5 ps (an internal path); outputs +31.0 ps
+     - +4.0 ps (an internal path), outputs +42.0 ps
    * - Setup, ``shift``, SS
-     - +1,858 ps
-   * - Port register skew, ``clk``, SS, TT, FF
-     - 30.4, 36.5 and 40.1 ps against 44.4 ps
+     - +1,728 ps
+   * - Port register skew, ``clk``, ``tiles_off``
+     - 18.5, 14.4 and 15.2 ps at SS, TT and FF against 44.4 ps
    * - Port register skew, ``reg_clk``
-     - 45.1 ps against 200 ps
+     - 39.8 ps at SS against 200 ps
+   * - Clock pin slew, TT
+     - 47.2 ps against 60 ps
+
+Its crossing check passes in ``func`` and ``tiles_off``. Every crossing has
+an entry, and every register clock pin that can switch takes a clock of the
+SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+     - Crossings
+   * - ``rst_n``
+     - reset, two flip-flops in each clock
+     - 2
+   * - ``pwr_off_req``, ``pwr_sw_good``, ``reg_req``, acknowledge level
+     - two-flip-flop synchronizer
+     - 4
+   * - ``reg_we``, ``reg_addr``, ``reg_wdata``, read data
+     - qualified by the request and acknowledge
+     - 81
+   * - ``reg_rdata`` into ``scan_out``
+     - listed with a reason and not verified, because only the tester reads
+       ``scan_out``, in shift
+     - 1
 
 Reading the tile's LEF
 ----------------------
@@ -658,15 +738,16 @@ The block deviates from the requirements as follows.
   whole beats.
 * ``NSTATES`` is 20, not the planned 16, within the accepted range of 12 to
   20.
-* The top has 33,815 cells of its own after synthesis (run top-06-route),
-  against an estimate of 17,000 and under the ceiling of 34,000.
+* The top has 33,798 cells of its own after synthesis (top sign-off run
+  08), against an estimate of 17,000 and under the ceiling of 34,000.
 * Each level was extracted alone, so no timing run holds the coupling
   between a top wire on M6 or M7 and the tile's wires below it. With every
   free M6 and M7 track over the tile of run tile-13-skew filled by floating
   wires (``scripts/tile_top_fill_margin.py``), the tile's worst setup at SS
-  falls from +13.36 to +9.66 ps and its worst hold at FF stays at +7.3 ps.
-  With the fill's capacitance counted twice, as for a neighbour switching
-  against the tile wire, setup reads -0.94 ps.
-STATICDROP_BULLET* Sign-off's DRC of the top draws a sample of windows, not the whole die.
+  falls from +13.36 to +9.66 ps, and its worst hold at FF reads +7.34 ps
+  against +7.22 ps. With the fill's capacitance counted twice, as for a
+  neighbour switching against the tile wire, setup reads -0.94 ps.
+* Sign-off's DRC of the top draws a sample of windows, not the whole die
+  (621 of 3,102 windows in top sign-off run 08).
 * The hand-off has no LEF or Liberty of the top itself. The chip must take
   the block from its GDS, netlist, SPEF and SDC.

@@ -8,8 +8,8 @@ tile's GDS of run tile-13-skew merged and the tile views of that run. The
 flow's scripts were those of commit 1232c7b for the Vt ECO and the final
 stage, and of commit 3e4af3b for the resumed route of ECO round 1; the
 configuration and the locked limits were those of commit 87c2eed, so each
-SRAM counts 4 mW in all. The levels check read tile sign-off run 09's
-folder. The run started at 10:09 and ended after about 6,000 s; its 19 figures
+SRAM counts 4 mW in all. The levels check read the report of tile sign-off
+run 10 (``build/signoff/dre_tile_run10_release``, PASS). The run started at 10:09 and ended after about 6,000 s; its 19 figures
 replace run 07's in ``runs/signoff.csv``. The project's own checks on the
 final netlists ran beside it at lower priority. The full log is in the build
 folder and is not committed.

@@ -114,8 +114,9 @@ from = ["reg_we", "reg_addr", "reg_wdata", "u_regs.read_data"]
 modes = ["func", "tiles_off"]
 reason = "held from the request to the acknowledge; the address, write flag and data are taken four clk edges after the first synchronizer stage samples reg_req, later than their 2.0 ns port budget, and read_data two reg_clk edges after the first stage can see the acknowledge that rises with it"
 
-# Chain 5 ends on its run of reg_clk flops, so its scan_out, which the SDC times against clk, is launched by reg_clk.
-# Which reg_rdata bit is last follows the stitch by location (bit 12 in run top-03-route, bit 28 in run top-04-route).
+# One chain ends on its run of reg_clk flops, so its scan_out, which the SDC times against clk, is launched by reg_clk.
+# Which chain and which reg_rdata bit come last follows the stitch by location (chain 5 in run top-11-eco3, chain 4 in
+# run top-14-build).
 [[crossing]]
 scheme = "other"
 from = ["reg_rdata"]
