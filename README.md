@@ -150,7 +150,7 @@ recorded in `runs/signoff.csv`, and each run has a record in `runs/`.
 | Four-state simulation: no control output unknown after reset | pass on the synthesized top and on both final netlists; on run tile-13-skew's tile netlist alone and inside the synthesized top (`scripts/power_sim.py --bench tile_xcheck` and `top_xcheck`) | `make xcheck` (runs tile-10-resize and top-09-build after its timing ECO, and tile-13-skew with top-14-build); `make xcheck-netlist` on run top-11-eco3 |
 | Tiles powered down mid-stream: nothing unknown past the clamps, next row correct | pass on the synthesized top and on both final netlists; on the synthesized top with run tile-13-skew's tile netlist (`scripts/power_sim.py --bench power`, 538 s) | `make power-sim` (runs tile-10-resize and top-09-build after its timing ECO, and tile-13-skew with top-14-build); `make power-sim-netlist` on run top-11-eco3 |
 | UPF for both domains, read by a tool | read by OpenROAD; the check traces each clamp's enable back to `iso_n`; passes on the top's `final.odb` of runs top-11-eco3 and top-14-build | `make upf-check`, its test with seven broken copies |
-| Flat timing of the whole design | **fails** on sign-off run 08's data (run top-14-build) with the tile's sign-off run 09: func setup -40.6 ps at SS (TNS -67.1 ps), from `scan_in[24]` to the scan input of `u_tile_3`'s `tbl_data_q[2]`, and -24.4 ps from `scan_in[25]` into the same tile, where the top alone, on the tile's views, passes both; tiles_off setup -2.0 ps (the gate enable that the top alone also misses); hold +4.0 ps at FF and +5.5 ps at SS in every mode, hold inside each tile +9.6 ps as the tile alone; shift setup +1,727.9 ps. Why flat and the views differ on these two scan inputs was not traced. The earlier layout passed (sign-off run 06's data: setup +13.4 ps, hold +1.1 ps) | `make flat-sta` on sign-off run 08's folder (7 sessions, one at a time) |
+| Flat timing of the whole design | **fails** on sign-off run 08's data (run top-14-build) with the tile's sign-off run 09: func setup -40.6 ps at SS (TNS -67.1 ps), from `scan_in[24]` to the scan input of `u_tile_3`'s `tbl_data_q[2]`, and -24.4 ps from `scan_in[25]` into the same tile, where the top alone, on the tile's views, passes both; tiles_off setup -2.0 ps (the gate enable that the top alone also misses); hold +4.0 ps at FF and +5.5 ps at SS in every mode, hold inside each tile +9.6 ps as the tile alone; shift setup +1,727.9 ps. Why flat and the views differ on these two scan inputs was not traced. The earlier layout passed (sign-off run 06's data: setup +13.4 ps, hold +1.1 ps) | `make flat-sta` on sign-off run 08's folder (7 sessions one at a time, 1,528 s) |
 | Coverage 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | sign-off coverage at both levels (tile sign-off run 07; top sign-off run 08) |
 | Mutants 26 of 30, 14 of 20 in control logic | tile 29 and 20, top 26 and 17 (the same seven survivors as before the register port repair); every survivor argued equivalent in the bench documents | tile sign-off run 07; top sign-off run 08 |
 
