@@ -213,5 +213,6 @@ ECO round 1 (placement estimates for the nets that its repairs change, and
 the scan-input nets routed again in every round). A run of the changed
 round 1 on the grid ECO's database was started after sign-off: setup
 estimate +2.2 ps (the same gate enable), 1,121 hold buffers, 1,420 nets and
-9,353 scan-input nets off. Its route had not finished when this record was
-written, and its result belongs to a later record.
+9,353 scan-input nets off. The kernel killed it for memory 1,559 s in,
+during the router's pass 0 (23.7 GB resident), while sign-off run 08 ran
+beside it; it wrote its checkpoint before routing, and nothing after.

@@ -186,8 +186,9 @@ Open, largest first:
   it placement estimates, as rounds 2 and 3 had. Round 1 with that change
   is not built: a run of it on the grid ECO's database (estimate +2.2 ps on
   the same gate enable, 1,121 hold buffers, 1,420 nets and 9,353 scan-input
-  nets to route again) had not finished routing, and its result is not
-  recorded. Still to do for the top: that route, a repair
+  nets to route again) was killed for memory 1,559 s in, during its route,
+  while top sign-off run 08 ran beside it. Still to do for the top: that
+  route, alone on the machine, a repair
   of the port skew (the register's clock pin moved to an earlier branch of
   its tree, as run top-09-build's round 2 did by name), a larger driver or a
   copy of the shared enable register for tile 3's gate, the Vt ECO, the
