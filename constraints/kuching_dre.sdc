@@ -42,7 +42,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # test controls
-# Both are static. Holding them removes the other mode's paths: the scan muxes in the functional modes, the functional D inputs in shift.
+# Both are static. Holding them removes the other mode's paths: the scan muxes in the functional modes, the functional D
+# inputs in shift. The kit's scan flip-flops (SDFHx1) have no condition on their SI setup and hold checks, so paths into
+# SI stay timed in the functional modes as well.
 if {$mode in {func tiles_off}} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -121,12 +123,15 @@ if {$mode eq "shift"} {
   set_false_path -hold -from $reg_inputs
 }
 
-# scan ports, a quarter of the period outside
-# They matter only in shift mode, but are timed in every mode so that none leaves them unconstrained; scan_out has a
-# smaller outside budget in the functional modes (below).
+# scan ports, a quarter of the shift period outside in shift
+# They matter only in shift mode, but are timed in every mode so that none leaves them unconstrained. The tester drives
+# scan_in only in shift; in the other modes scan_en is 0, every SI pin that scan_in reaches is deselected, and nothing
+# outside drives scan_in against the core clock. There scan_in keeps a check against the core clock with a nominal 5%
+# outside, as scan_out does (below).
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] $scan_inputs
+set scan_in_budget [expr {($mode eq "shift" ? 0.25 : 0.05) * $core_period}]
+set_input_delay {*}$core_outside -max $scan_in_budget $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 
 # find the scan outputs that reg_clk launches in shift

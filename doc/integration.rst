@@ -582,7 +582,8 @@ the SRAMs).
      - 0 to 2.0 ns
    * - ``scan_in``
      - ``clk``
-     - 0 to a quarter of the period (222 ps, 1.25 ns in shift)
+     - 0 to 5% of the period (44 ps) in ``func`` and ``tiles_off``, 0 to a
+       quarter of the period (1.25 ns) in ``shift``
      -
    * - ``scan_out``
      - ``clk``

@@ -38,7 +38,15 @@ lib = { slow = "$views/dre_tile_ss.lib", typical = "$views/dre_tile_tt.lib", fas
 # Ports that the specification leaves to the implementation
 [[timing.port]]
 name = "scan_in"
-input_pct = [0, 25]              # a quarter of the period outside, in every mode
+modes = ["shift"]
+input_pct = [0, 25]              # driven by the tester in shift, a quarter of the 200 MHz period outside
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func", "tiles_off"]
+input_pct = [0, 5]               # driven by nothing in the functional modes: a nominal 5% of the core period outside
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
