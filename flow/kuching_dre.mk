@@ -26,7 +26,7 @@ TILE_VIEW_FILES = $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_ti
 K := $(TOP_BUILD)
 TOP_ENV = BUILD_DIR=$(K) VIEWS_DIR=$(VIEWS) THREADS=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-eco2 top-eco-route top-eco2-route top-eco3 top-vt top-final top-signoff top-early tile-views signoff
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-eco2 top-eco-route top-eco2-route top-eco3 top-skew top-vt top-final top-signoff top-early tile-views signoff
 
 # tile views from the tile's placed or routed database
 # Only this target writes them, so a tile run in progress never starts a view run from the top's targets.
@@ -135,7 +135,7 @@ $(K)/6_grid.odb: $(K)/6_grid.md5
 # hold and slew repair on the routed database's extraction, and routing of the changed nets
 # The grid ECO changes no signal wire, so the routed database's extraction serves it.
 $(K)/6_eco.md5: FORCE $(K)/6_grid.odb $(K)/6_route.spef
-	$(call stamp,$(K)/6_grid.odb $(K)/6_route.spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl,$(ASAP7_VTS))
+	$(call stamp,$(K)/6_grid.odb $(K)/6_route.spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl flow/top/eco_route.tcl,$(ASAP7_VTS))
 
 # A session that stops on a pin without access (exit 3) has named it for the next, which takes its net's wires off too.
 # The names stay for a later make on the same inputs (a session that was stopped), and go when the inputs change.
@@ -151,7 +151,7 @@ $(K)/6_eco.odb: $(K)/6_eco.md5
 # a second timing ECO round on the first round's database and extraction
 # Sizing and Vt swaps on the setup side, drivers sized up for slew, hold buffers, and named edits (eco.tcl, round 2).
 $(K)/6_eco2.md5: FORCE $(K)/6_eco.odb
-	$(call stamp,$(K)/6_eco.odb $(K)/6_eco.spef $(K)/reports/6_eco_drc.rpt $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl,$(ASAP7_VTS))
+	$(call stamp,$(K)/6_eco.odb $(K)/6_eco.spef $(K)/reports/6_eco_drc.rpt $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl flow/top/eco_route.tcl,$(ASAP7_VTS))
 
 $(K)/6_eco2.odb: $(K)/6_eco2.md5
 	@echo "== top ECO, round 2"
@@ -183,7 +183,7 @@ top-eco2-route:
 # a third round on the second's routed database and extraction: the second round's generic repairs, no named edit
 # The final stage reads it with TOP_FINAL_FROM = 6_eco3.
 $(K)/6_eco3.md5: FORCE $(K)/6_eco2.odb
-	$(call stamp,$(K)/6_eco2.odb $(K)/6_eco2.spef $(K)/reports/6_eco2_drc.rpt $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl flow/top/eco_hold_buffers.tcl,$(ASAP7_VTS))
+	$(call stamp,$(K)/6_eco2.odb $(K)/6_eco2.spef $(K)/reports/6_eco2_drc.rpt $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_hold_buffers.tcl,$(ASAP7_VTS))
 
 $(K)/6_eco3.odb: $(K)/6_eco3.md5
 	@echo "== top ECO, round 3"
@@ -194,9 +194,25 @@ $(K)/6_eco3.odb: $(K)/6_eco3.md5
 	  echo "top ECO round 3: attempt $$attempt stopped on a pin without access, named in 6_eco3_access.txt"; \
 	done; echo "top ECO round 3: five attempts stopped on pins without access"; exit 1
 
-# threshold-voltage swaps on a routed round's database and extraction, with no wire changed (flow/top/vt_eco.tcl)
-# VT_FROM = 6_eco, 6_eco2 or 6_eco3; run top-14-build takes round 1's result.
-VT_FROM ?= 6_eco
+# clock pins of late port registers moved to an earlier branch of their clock, on a routed round's database and
+# extraction, and both nets of each move routed again (flow/top/skew_eco.tcl)
+# A session that stops on pins without access (exit 3) names them in 6_skew_access.txt, as the rounds do.
+SKEW_FROM ?= 6_eco
+$(K)/6_skew.md5: FORCE $(K)/$(SKEW_FROM).odb
+	$(call stamp,$(K)/$(SKEW_FROM).odb $(K)/$(SKEW_FROM).spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/eco_route.tcl flow/top/skew_eco.tcl,$(ASAP7_VTS) from=$(SKEW_FROM))
+
+$(K)/6_skew.odb: $(K)/6_skew.md5
+	@echo "== top clock-pin ECO"
+	@find $(K)/6_skew_access.txt ! -newer $(K)/6_skew.md5 -delete 2>/dev/null || true
+	@for attempt in 1 2 3 4 5; do \
+	  $(TOP_ENV) SKEW_FROM=$(SKEW_FROM) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_skew_$$attempt.log flow/top/skew_eco.tcl; status=$$?; \
+	  test $$status -eq 3 || exit $$status; \
+	  echo "top clock-pin ECO: attempt $$attempt stopped on pins without access, named in 6_skew_access.txt"; \
+	done; echo "top clock-pin ECO: five attempts stopped on pins without access"; exit 1
+
+# threshold-voltage swaps on a routed database and extraction, with no wire changed (flow/top/vt_eco.tcl)
+# VT_FROM = 6_skew, 6_eco, 6_eco2 or 6_eco3.
+VT_FROM ?= 6_skew
 $(K)/6_vt.md5: FORCE $(K)/$(VT_FROM).odb
 	$(call stamp,$(K)/$(VT_FROM).odb $(K)/$(VT_FROM).spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/vt_eco.tcl,$(ASAP7_VTS) from=$(VT_FROM))
 
@@ -241,6 +257,7 @@ top-grid: $(K)/6_grid.odb
 top-eco: $(K)/6_eco.odb
 top-eco2: $(K)/6_eco2.odb
 top-eco3: $(K)/6_eco3.odb
+top-skew: $(K)/6_skew.odb
 top-vt: $(K)/6_vt.odb
 top-final: $(K)/final.gds $(K)/reports/final.png
 
