@@ -135,7 +135,7 @@ $(K)/6_grid.odb: $(K)/6_grid.md5
 # hold and slew repair on the routed database's extraction, and routing of the changed nets
 # The grid ECO changes no signal wire, so the routed database's extraction serves it.
 $(K)/6_eco.md5: FORCE $(K)/6_grid.odb $(K)/6_route.spef
-	$(call stamp,$(K)/6_grid.odb $(K)/6_route.spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl flow/top/eco_route.tcl,$(ASAP7_VTS))
+	$(call stamp,$(K)/6_grid.odb $(K)/6_route.spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl flow/top/eco_common.tcl,$(ASAP7_VTS))
 
 # A session that stops on a pin without access (exit 3) has named it for the next, which takes its net's wires off too.
 # The names stay for a later make on the same inputs (a session that was stopped), and go when the inputs change.
@@ -151,7 +151,7 @@ $(K)/6_eco.odb: $(K)/6_eco.md5
 # a second timing ECO round on the first round's database and extraction
 # Sizing and Vt swaps on the setup side, drivers sized up for slew, hold buffers, and named edits (eco.tcl, round 2).
 $(K)/6_eco2.md5: FORCE $(K)/6_eco.odb
-	$(call stamp,$(K)/6_eco.odb $(K)/6_eco.spef $(K)/reports/6_eco_drc.rpt $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl flow/top/eco_route.tcl,$(ASAP7_VTS))
+	$(call stamp,$(K)/6_eco.odb $(K)/6_eco.spef $(K)/reports/6_eco_drc.rpt $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl flow/top/eco_common.tcl,$(ASAP7_VTS))
 
 $(K)/6_eco2.odb: $(K)/6_eco2.md5
 	@echo "== top ECO, round 2"
@@ -183,7 +183,7 @@ top-eco2-route:
 # a third round on the second's routed database and extraction: the second round's generic repairs, no named edit
 # The final stage reads it with TOP_FINAL_FROM = 6_eco3.
 $(K)/6_eco3.md5: FORCE $(K)/6_eco2.odb
-	$(call stamp,$(K)/6_eco2.odb $(K)/6_eco2.spef $(K)/reports/6_eco2_drc.rpt $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_hold_buffers.tcl,$(ASAP7_VTS))
+	$(call stamp,$(K)/6_eco2.odb $(K)/6_eco2.spef $(K)/reports/6_eco2_drc.rpt $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco.tcl flow/top/eco_common.tcl flow/top/eco_hold_buffers.tcl,$(ASAP7_VTS))
 
 $(K)/6_eco3.odb: $(K)/6_eco3.md5
 	@echo "== top ECO, round 3"
@@ -194,12 +194,28 @@ $(K)/6_eco3.odb: $(K)/6_eco3.md5
 	  echo "top ECO round 3: attempt $$attempt stopped on a pin without access, named in 6_eco3_access.txt"; \
 	done; echo "top ECO round 3: five attempts stopped on pins without access"; exit 1
 
-# clock pins of late port registers moved to an earlier branch of their clock, on a routed round's database and
-# extraction, and both nets of each move routed again (flow/top/skew_eco.tcl)
+# threshold-voltage swaps on a routed database and extraction, with no wire changed (flow/top/vt_eco.tcl)
+# VT_FROM = 6_eco, 6_eco2 or 6_eco3.
+VT_FROM ?= 6_eco
+$(K)/6_vt.md5: FORCE $(K)/$(VT_FROM).odb
+	$(call stamp,$(K)/$(VT_FROM).odb $(K)/$(VT_FROM).spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/vt_eco.tcl,$(ASAP7_VTS) from=$(VT_FROM))
+
+$(K)/6_vt.odb: $(K)/6_vt.md5
+	@echo "== top Vt ECO"
+	$(TOP_ENV) VT_FROM=$(VT_FROM) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_vt.log flow/top/vt_eco.tcl
+
+# extraction of the Vt ECO's database, which the clock-pin ECO reads
+$(K)/6_vt.spef: $(K)/6_vt.odb flow/common/extract.tcl flow/common/spef.tcl
+	@echo "== top extraction after the Vt ECO"
+	SPEF_ODB=$< SPEF_OUT=$@ $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_vt_spef.log flow/common/spef.tcl
+
+# clock pins of late port registers moved to an earlier branch of their clock, registers that launch setup misses
+# clocked earlier, and drivers of slow edges sized up, on the Vt ECO's database and extraction, with the changed nets
+# routed again (flow/top/skew_eco.tcl)
 # A session that stops on pins without access (exit 3) names them in 6_skew_access.txt, as the rounds do.
-SKEW_FROM ?= 6_eco
-$(K)/6_skew.md5: FORCE $(K)/$(SKEW_FROM).odb
-	$(call stamp,$(K)/$(SKEW_FROM).odb $(K)/$(SKEW_FROM).spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/eco_route.tcl flow/top/skew_eco.tcl,$(ASAP7_VTS) from=$(SKEW_FROM))
+SKEW_FROM ?= 6_vt
+$(K)/6_skew.md5: FORCE $(K)/$(SKEW_FROM).odb $(K)/$(SKEW_FROM).spef
+	$(call stamp,$(K)/$(SKEW_FROM).odb $(K)/$(SKEW_FROM).spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/eco_common.tcl flow/top/skew_eco.tcl,$(ASAP7_VTS) from=$(SKEW_FROM))
 
 $(K)/6_skew.odb: $(K)/6_skew.md5
 	@echo "== top clock-pin ECO"
@@ -210,23 +226,13 @@ $(K)/6_skew.odb: $(K)/6_skew.md5
 	  echo "top clock-pin ECO: attempt $$attempt stopped on pins without access, named in 6_skew_access.txt"; \
 	done; echo "top clock-pin ECO: five attempts stopped on pins without access"; exit 1
 
-# threshold-voltage swaps on a routed database and extraction, with no wire changed (flow/top/vt_eco.tcl)
-# VT_FROM = 6_skew, 6_eco, 6_eco2 or 6_eco3.
-VT_FROM ?= 6_skew
-$(K)/6_vt.md5: FORCE $(K)/$(VT_FROM).odb
-	$(call stamp,$(K)/$(VT_FROM).odb $(K)/$(VT_FROM).spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/vt_eco.tcl,$(ASAP7_VTS) from=$(VT_FROM))
-
-$(K)/6_vt.odb: $(K)/6_vt.md5
-	@echo "== top Vt ECO"
-	$(TOP_ENV) VT_FROM=$(VT_FROM) $(TIMED) $(TOP_OPENROAD) -log $(K)/logs/6_vt.log flow/top/vt_eco.tcl
-
-# extracted timing, netlist and DEF, from the Vt ECO's database, or a routed round's with
-# TOP_FINAL_FROM = 6_eco3, 6_eco2, 6_eco or 6_grid
+# extracted timing, netlist and DEF, from the clock-pin ECO's database, or another stage's with
+# TOP_FINAL_FROM = 6_vt, 6_eco3, 6_eco2, 6_eco or 6_grid
 # On run top-09-build the first round took hold from -55.8 to -3.5 ps and setup from -122.0 to -131.9 ps (its new
 # buffers' nets routed longer than estimated); its database is the one that sign-off run 04 judged. The second round's
 # routed result (run top-10-eco2) is the one that sign-off run 05 judged: setup -24.4 ps, hold -12.1 ps. The third
 # round is run top-11-eco3.
-TOP_FINAL_FROM ?= 6_vt
+TOP_FINAL_FROM ?= 6_skew
 $(K)/final.md5: FORCE $(K)/$(TOP_FINAL_FROM).odb
 	$(call stamp,$(K)/$(TOP_FINAL_FROM).odb $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/final.tcl,$(ASAP7_VTS) from=$(TOP_FINAL_FROM))
 

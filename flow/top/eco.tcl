@@ -21,7 +21,7 @@ set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/top/clamps.tcl
 source $::env(FLOW_DIR)/top/eco_hold_buffers.tcl
-source $::env(FLOW_DIR)/top/eco_route.tcl
+source $::env(FLOW_DIR)/top/eco_common.tcl
 open_checkpoint $::env(BUILD_DIR)/[expr {$resume ? "${eco_out}_placed" : $eco_from}].odb
 set views $::env(VIEWS_DIR)
 set ram_lib $kit/lib/NLDM/fakeram_256x64.lib
@@ -33,20 +33,29 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 set block [ord::get_db_block]
-# rounds 2 and 3 route with keep-off strips along the notch (route_and_time in eco_route.tcl)
+# rounds 2 and 3 route with keep-off strips along the notch (route_and_time in eco_common.tcl)
 set ::eco_keepoff [expr {$round >= 2}]
 
 # time on the routed top's extraction, made in a session of its own
 source $::env(FLOW_DIR)/common/extract.tcl
-# estimate every net from placement, then put the routed extraction over it
-# The nets that the repairs change are estimated again from placement; the rest keep their extraction. With the wire RC
-# set and no parasitics source, round 1 timed every net that it changed or made on wire-load models (EST-0027), with no
-# wire at all: run top-14-build's round 1 estimated -26.1 ps and read -107.8 ps routed, and the BUFx2 wire buffers of its
-# repair_design drove routed wires with edges of up to 0.517 ns at SS (sign-off run 08 of the top, 15 pins over 0.32 ns).
 if {!$resume} {
-  set_parasitic_estimates
-  estimate_parasitics -placement
-  read_routed_spef $::env(BUILD_DIR)/$eco_spef
+  if {$round == 1} {
+    read_routed_spef $::env(BUILD_DIR)/$eco_spef
+
+    # estimate the nets that the repairs below change, on the same per-layer rules as the stages before routing
+    # This sets the wire RC only, and no parasitics source, so the repairs time every net that they change or make on
+    # wire-load models (EST-0027), with no wire. Their wire buffers then edge some long routed wires too slowly, which
+    # the clock-pin ECO's slew sizing mends. With placement estimates for those nets instead, the routed round read
+    # -72.7 ps of setup on 237 endpoints (high-fanout nets left on BUFx2) and -17.9 ps of hold, which the Vt ECO cannot
+    # reach (run top-15-eco).
+    set_parasitic_estimates
+  } else {
+    # estimate every net from placement, then put the routed extraction over it
+    # The nets that the repairs change are estimated again from placement; the rest keep their extraction.
+    set_parasitic_estimates
+    estimate_parasitics -placement
+    read_routed_spef $::env(BUILD_DIR)/$eco_spef
+  }
 }
 
 
@@ -74,7 +83,6 @@ report_slack "before the ECO"
 # round 2: sizing and Vt swaps on the setup side, drivers sized up for slew, and named edits
 # Every edit that keeps a cell's pins on their nets leaves the routed wires and their extraction valid, so that what
 # the repair sees is what sign-off sees; only resized cells that legalization moves lose their wires.
-proc escape_name {name} { return [string map {[ \\[ ] \\]} $name] }
 
 # Round 2's named edits were written for run top-09-build's database (the names of its cells and nets). A database
 # rebuilt from the floorplan has other names: each edit whose objects are missing says so and is left out, and the
@@ -104,55 +112,8 @@ proc move_clock_pin {register net_name} {
   $iterm connect $net
 }
 
-# the next larger cell of the same family and threshold voltage, or "" when there is none that may be used
-proc next_size {cell_name} {
-  if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+f?)_ASAP7_75t_([A-Z]+)$} $cell_name -> family size vt]} { return "" }
-  set area [get_property [lindex [get_lib_cells */$cell_name] 0] area]
-  set best ""; set best_area 0
-  foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
-    set name [get_name $lib_cell]
-    if {[get_property $lib_cell dont_use]} continue
-    if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $name]} continue
-    set a [get_property $lib_cell area]
-    if {$a > $area && ($best eq "" || $a < $best_area)} { set best $name; set best_area $a }
-  }
-  return $best
-}
 
-# drivers of the nets whose pins are over the slew limit at SS
-proc slew_violator_drivers {} {
-  tee -variable text -quiet {report_check_types -max_slew -violators -corner SS}
-  set drivers {}
-  set pins 0
-  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
-    incr pins
-    set sta_pin [get_pins -quiet [escape_name $pin]]
-    if {![llength $sta_pin]} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $sta_pin] -filter "direction == output"] {
-      lappend drivers [get_full_name [get_cells -of_objects $driver]]
-    }
-  }
-  return [list $pins [lsort -unique $drivers]]
-}
 
-proc size_for_slew {eco_spef} {
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    lassign [slew_violator_drivers] pins drivers
-    puts "eco: slew pass $pass: $pins pins over the limit at SS, [llength $drivers] drivers"
-    if {!$pins} return
-    set sized 0
-    foreach driver $drivers {
-      set cell [get_cells [escape_name $driver]]
-      set next [next_size [get_name [get_lib_cells -of_objects $cell]]]
-      if {$next eq ""} continue
-      if {[catch {replace_cell $cell $next}]} continue
-      incr sized
-    }
-    puts "eco: slew pass $pass: $sized drivers sized up"
-    if {!$sized} return
-    read_routed_spef $::env(BUILD_DIR)/$eco_spef
-  }
-}
 
 # The resizer's own buffering stops here on RSZ-0074 (no tree from global routes) once the extraction is read, so the
 # nets that sizing cannot bring under the slew limit get their buffers by name.

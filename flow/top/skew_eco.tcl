@@ -1,5 +1,5 @@
 # Top clock-pin ECO on a routed round's database: late port registers are clocked from an earlier branch of their clock
-# SKEW_FROM names the routed database and its extraction (6_eco by default); the stage writes 6_skew.odb and 6_skew.spef.
+# SKEW_FROM names the routed database and its extraction (6_vt by default); the stage writes 6_skew.odb and 6_skew.spef.
 # Sign-off holds the registers on port paths within 5% of the period of their clock's mean arrival at each corner. The
 # tree gives each tile's neighbourhood a branch that is aligned to the tile's own registers (clk_local_T), so a port
 # register placed on such a branch, as a tile's iso_n_tile register can be, is clocked as late as the tile's registers.
@@ -7,12 +7,13 @@
 # the same clock (below the same clock gate, or none) whose sinks arrive between that aim before the mean and half of it
 # after. A register that launches a setup miss moves, within the same clock, to a net that arrives earlier by no more
 # than its own inputs' setup slack and its hold slack allow (useful skew).
-# Both nets lose their wires and are routed again; no cell is added or moved.
+# Drivers of edges over the slew limit are sized up as well. The changed nets lose their wires and are routed again; no
+# cell is added.
 
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/top/eco_route.tcl
-set skew_from [expr {[info exists ::env(SKEW_FROM)] ? $::env(SKEW_FROM) : "6_eco"}]
+source $::env(FLOW_DIR)/top/eco_common.tcl
+set skew_from [expr {[info exists ::env(SKEW_FROM)] ? $::env(SKEW_FROM) : "6_vt"}]
 # the aim, in percent of each clock's period (3.4% is 30 ps of the core clock's 888 ps; sign-off allows 5%)
 set skew_aim_pct [expr {[info exists ::env(SKEW_AIM_PCT)] ? $::env(SKEW_AIM_PCT) : 3.4}]
 # a candidate net has a pin or its driver within this distance of the register (um)
@@ -35,8 +36,6 @@ set_parasitic_estimates
 estimate_parasitics -placement
 read_routed_spef $::env(BUILD_DIR)/$skew_from.spef
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-proc escape_name {name} { return [string map {[ \\[ ] \\]} $name] }
 
 # latest rising arrival at a pin over the corners (SS), in ps
 proc rise_arrival_ps {pin} {
@@ -214,6 +213,41 @@ dict for {clock pins} [port_register_clock_pins] {
 puts "skew_eco: [dict size $moved] port registers' clock pins moved"
 refresh_parasitics
 report_port_skew "after the port registers' moves, on estimates for the changed nets"
+
+# drivers of slow edges sized up, then legalized with every other cell held in place
+# Round 1's repairs time the nets that they make on wire-load models, so some of their wire buffers (BUFx2) drive long
+# routed wires with edges over the limit. A resized driver keeps its wires where legalization leaves it in place.
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+size_for_slew $skew_from.spef 6
+set resized {}
+foreach inst [$block getInsts] {
+  if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} { lappend resized $inst }
+}
+if {[llength $resized]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $resized} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  set moved_cells 0
+  foreach inst $resized {
+    if {[lindex [dict get $cells_before [$inst getName]] 1] ne [$inst getLocation]} { incr moved_cells }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set changed [$net getName] $net
+    }
+  }
+  puts "skew_eco: [llength $resized] drivers sized up for slew, $moved_cells of them moved by legalization"
+  refresh_parasitics
+}
+lassign [slew_violator_drivers] slew_pins slew_drivers
+puts "skew_eco: $slew_pins pins over the slew limit at SS after sizing, on estimates for the changed nets"
 
 # registers that launch setup misses, clocked earlier where their own inputs and their hold paths leave room
 # A register launches a path that misses SKEW_SETUP_MARGIN_PS at SS in func. It moves to a net of its clock that arrives

@@ -1,5 +1,5 @@
-# Detailed routing of a top ECO, shared by the rounds of eco.tcl and by skew_eco.tcl
-# The caller sets block, reports, eco_out, access_file, access_pins and ::eco_keepoff.
+# Shared procedures of the top's ECO stages (eco.tcl and skew_eco.tcl)
+# For route_and_time the caller sets block, reports, eco_out, access_file, access_pins and ::eco_keepoff.
 
 # the notch's lower left corner, from its obstruction on M4
 proc notch_box {} {
@@ -114,4 +114,56 @@ proc routed_scan_input_nets {} {
   }
   puts "eco: [dict size $nets] routed scan-input nets lose their wires"
   return [dict keys $nets]
+}
+
+proc escape_name {name} { return [string map {[ \\[ ] \\]} $name] }
+
+# the next larger cell of the same family and threshold voltage, or "" when there is none that may be used
+proc next_size {cell_name} {
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+f?)_ASAP7_75t_([A-Z]+)$} $cell_name -> family size vt]} { return "" }
+  set area [get_property [lindex [get_lib_cells */$cell_name] 0] area]
+  set best ""; set best_area 0
+  foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {[get_property $lib_cell dont_use]} continue
+    if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $name]} continue
+    set a [get_property $lib_cell area]
+    if {$a > $area && ($best eq "" || $a < $best_area)} { set best $name; set best_area $a }
+  }
+  return $best
+}
+
+# drivers of the nets whose pins are over the slew limit at SS
+proc slew_violator_drivers {} {
+  tee -variable text -quiet {report_check_types -max_slew -violators -corner SS}
+  set drivers {}
+  set pins 0
+  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    incr pins
+    set sta_pin [get_pins -quiet [escape_name $pin]]
+    if {![llength $sta_pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $sta_pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [list $pins [lsort -unique $drivers]]
+}
+
+proc size_for_slew {eco_spef {passes 3}} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    lassign [slew_violator_drivers] pins drivers
+    puts "eco: slew pass $pass: $pins pins over the limit at SS, [llength $drivers] drivers"
+    if {!$pins} return
+    set sized 0
+    foreach driver $drivers {
+      set cell [get_cells [escape_name $driver]]
+      set next [next_size [get_name [get_lib_cells -of_objects $cell]]]
+      if {$next eq ""} continue
+      if {[catch {replace_cell $cell $next}]} continue
+      incr sized
+    }
+    puts "eco: slew pass $pass: $sized drivers sized up"
+    if {!$sized} return
+    read_routed_spef $::env(BUILD_DIR)/$eco_spef
+  }
 }
