@@ -133,12 +133,17 @@ proc next_size {cell_name} {
   return $best
 }
 
+# pins over the slew limit at SS
+proc slew_violator_pins {} {
+  tee -variable text -quiet {report_check_types -max_slew -violators -corner SS}
+  return [lsort -unique [lmap {- pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] { set pin }]]
+}
+
 # drivers of the nets whose pins are over the slew limit at SS
 proc slew_violator_drivers {} {
-  tee -variable text -quiet {report_check_types -max_slew -violators -corner SS}
   set drivers {}
   set pins 0
-  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+  foreach pin [slew_violator_pins] {
     incr pins
     set sta_pin [get_pins -quiet [escape_name $pin]]
     if {![llength $sta_pin]} continue

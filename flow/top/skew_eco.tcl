@@ -7,11 +7,12 @@
 # the same clock (below the same clock gate, or none) whose sinks arrive between that aim before the mean and half of it
 # after. A register that launches a setup miss moves, within the same clock, to a net that arrives earlier by no more
 # than its own inputs' setup slack and its hold slack allow (useful skew).
-# Drivers of edges over the slew limit are sized up as well. The changed nets lose their wires and are routed again; no
-# cell is added.
+# Drivers of edges over the slew limit are sized up as well, long nets get a repeater, and hold is repaired. The changed
+# nets lose their wires and are routed again.
 
 set ::flow_corners {SS FF}
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/top/clamps.tcl
 source $::env(FLOW_DIR)/top/eco_common.tcl
 set skew_from [expr {[info exists ::env(SKEW_FROM)] ? $::env(SKEW_FROM) : "6_vt"}]
 # the aim, in percent of each clock's period (3.4% is 30 ps of the core clock's 888 ps; sign-off allows 5%)
@@ -91,7 +92,7 @@ proc report_port_skew {label} {
 
 
 # the driver of a net as an instance terminal, or "" for a port
-proc net_driver {net} {
+proc clock_net_driver {net} {
   foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
   return ""
 }
@@ -101,7 +102,7 @@ set ::clock_roots [dict create]
 proc clock_root {net} {
   set name [$net getName]
   if {[dict exists $::clock_roots $name]} { return [dict get $::clock_roots $name] }
-  set driver [net_driver $net]
+  set driver [clock_net_driver $net]
   if {$driver eq ""} {
     set root "port:[[lindex [$net getBTerms] 0] getName]"
   } else {
@@ -214,38 +215,50 @@ puts "skew_eco: [dict size $moved] port registers' clock pins moved"
 refresh_parasitics
 report_port_skew "after the port registers' moves, on estimates for the changed nets"
 
-# drivers of slow edges sized up, then legalized with every other cell held in place
+# drivers of slow edges sized up, and long nets repeated
 # Round 1's repairs time the nets that they make on wire-load models, so some of their wire buffers (BUFx2) drive long
 # routed wires with edges over the limit. A resized driver keeps its wires where legalization leaves it in place.
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
 size_for_slew $skew_from.spef 6
-set resized {}
-foreach inst [$block getInsts] {
-  if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} { lappend resized $inst }
+
+# a repeater halfway to the far loads of each net that sizing leaves over the limit
+# On run top-14-build these are nets of 110 to 175 um from the elbow up the vertical arm, whose wire alone edges the far
+# loads too slowly even behind a BUFx16f. The repeater stands halfway along the route from the driver, horizontal leg
+# first, and drives the loads over the limit.
+set repeaters 0
+set by_net [dict create]
+foreach pin_name [slew_violator_pins] {
+  set pin [get_pins [escape_name $pin_name]]
+  if {[get_property $pin direction] ne "input"} continue
+  dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
 }
-if {[llength $resized]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $resized} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+dict for {net_name pins} $by_net {
+  set net [get_nets [escape_name $net_name]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} { puts "skew_eco: $net_name has no single driver; no repeater"; continue }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] xd yd
+  set far ""; set far_distance -1
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] xl yl
+    set distance [expr {abs($xl - $xd) + abs($yl - $yd)}]
+    if {$distance > $far_distance} { set far_distance $distance; set far [list $xl $yl] }
   }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-  set moved_cells 0
-  foreach inst $resized {
-    if {[lindex [dict get $cells_before [$inst getName]] 1] ne [$inst getLocation]} { incr moved_cells }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set changed [$net getName] $net
-    }
+  lassign $far xf yf
+  set half [expr {$far_distance / 2.0}]
+  if {$half <= abs($xf - $xd)} {
+    set x [expr {$xd + ($xf > $xd ? $half : -$half)}]; set y $yd
+  } else {
+    set x $xf; set y [expr {$yd + ($yf > $yd ? 1 : -1) * ($half - abs($xf - $xd))}]
   }
-  puts "skew_eco: [llength $resized] drivers sized up for slew, $moved_cells of them moved by legalization"
-  refresh_parasitics
+  incr repeaters
+  insert_buffer -net $net -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_L -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name skew_repeater_$repeaters -net_name skew_repeated_$repeaters
+  puts [format "skew_eco: repeater on %s at (%.1f, %.1f) um for %d loads, %.1f um from the driver to the farthest" $net_name \
+    [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $pins] [expr {$far_distance / $dbu}]]
 }
+puts "skew_eco: $repeaters repeaters"
+refresh_parasitics
 lassign [slew_violator_drivers] slew_pins slew_drivers
 puts "skew_eco: $slew_pins pins over the slew limit at SS after sizing, on estimates for the changed nets"
 
@@ -332,6 +345,50 @@ dict for {name entry} $useful {
 puts "skew_eco: [dict size $moved] clock pins moved in all"
 if {[info exists ::env(SKEW_DRY)] && $::env(SKEW_DRY)} { puts "skew_eco: SKEW_DRY set, the session ends unwritten"; exit }
 refresh_parasitics
+
+# hold with the test controls free, after the clocks moved and the drivers grew
+# A port register that moves 100 ps earlier, and a faster driver, shorten hold paths that had room before. The nets from
+# the tile pins into the clamps stay held, so that no buffer stands ahead of a clamp.
+read_constraints $::env(TOP_SDC) flow
+unset_case_analysis [get_ports {scan_en test_mode}]
+hold_tile_outputs 1
+puts [format "skew_eco: hold before repair %.1f ps at FF" [sta::worst_slack -min -corner FF]]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+puts [format "skew_eco: hold after repair %.1f ps at FF" [sta::worst_slack -min -corner FF]]
+hold_tile_outputs 0
+restore_clamp_inputs
+read_constraints $::env(TOP_SDC) func
+
+# legalize the new and resized cells, every other cell held in place
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend placed $inst
+  }
+}
+if {[llength $placed]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $placed} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  foreach inst $placed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set changed [$net getName] $net
+    }
+  }
+  puts "skew_eco: [llength $placed] new or resized cells legalized"
+  refresh_parasitics
+}
+lassign [slew_violator_drivers] slew_pins slew_drivers
+puts "skew_eco: $slew_pins pins over the slew limit at SS before routing, on estimates for the changed nets"
 foreach name [dict keys $moved] {
   puts [format "skew_eco: %s/CLK now arrives at %.1f ps at SS, on estimates for its new net" $name \
     [rise_arrival_ps [get_pins $name/CLK]]]
