@@ -226,6 +226,9 @@ size_for_slew $skew_from.spef 6
 # On run top-14-build these are nets of 110 to 175 um from the elbow up the vertical arm, whose wire alone edges the far
 # loads too slowly even behind a BUFx16f. The repeater stands halfway along the route from the driver, horizontal leg
 # first, and drives the loads over the limit.
+# The estimates are made again after each edit: insert_buffer stopped with EST-0104 (inconsistent parasitics state)
+# right after the sizing's cell swaps.
+refresh_parasitics
 set repeaters 0
 set by_net [dict create]
 foreach pin_name [slew_violator_pins] {
@@ -254,6 +257,7 @@ dict for {net_name pins} $by_net {
   incr repeaters
   insert_buffer -net $net -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_L -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name skew_repeater_$repeaters -net_name skew_repeated_$repeaters
+  estimate_parasitics -placement
   puts [format "skew_eco: repeater on %s at (%.1f, %.1f) um for %d loads, %.1f um from the driver to the farthest" $net_name \
     [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $pins] [expr {$far_distance / $dbu}]]
 }
