@@ -26,7 +26,7 @@ TILE_VIEW_FILES = $(VIEWS)/dre_tile.lef $(VIEWS)/dre_tile_ss.lib $(VIEWS)/dre_ti
 K := $(TOP_BUILD)
 TOP_ENV = BUILD_DIR=$(K) VIEWS_DIR=$(VIEWS) THREADS=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-eco2 top-eco-route top-eco2-route top-eco3 top-skew top-vt top-final top-signoff top-early tile-views signoff
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-grid top-eco top-eco2 top-eco-route top-eco2-route top-eco3 top-skew top-skew2 top-vt top-final top-signoff top-early tile-views signoff
 
 # tile views from the tile's placed or routed database
 # Only this target writes them, so a tile run in progress never starts a view run from the top's targets.
@@ -215,7 +215,7 @@ $(K)/6_vt.spef: $(K)/6_vt.odb flow/common/extract.tcl flow/common/spef.tcl
 # A session that stops on pins without access (exit 3) names them in 6_skew_access.txt, as the rounds do.
 SKEW_FROM ?= 6_vt
 $(K)/6_skew.md5: FORCE $(K)/$(SKEW_FROM).odb $(K)/$(SKEW_FROM).spef
-	$(call stamp,$(K)/$(SKEW_FROM).odb $(K)/$(SKEW_FROM).spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/eco_common.tcl flow/top/skew_eco.tcl,$(ASAP7_VTS) from=$(SKEW_FROM))
+	$(call stamp,$(K)/$(SKEW_FROM).odb $(K)/$(SKEW_FROM).spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco_common.tcl flow/top/skew_eco.tcl,$(ASAP7_VTS) from=$(SKEW_FROM))
 
 $(K)/6_skew.odb: $(K)/6_skew.md5
 	@echo "== top clock-pin ECO"
@@ -226,13 +226,29 @@ $(K)/6_skew.odb: $(K)/6_skew.md5
 	  echo "top clock-pin ECO: attempt $$attempt stopped on pins without access, named in 6_skew_access.txt"; \
 	done; echo "top clock-pin ECO: five attempts stopped on pins without access"; exit 1
 
-# extracted timing, netlist and DEF, from the clock-pin ECO's database, or another stage's with
-# TOP_FINAL_FROM = 6_vt, 6_eco3, 6_eco2, 6_eco or 6_grid
+# a second pass of the clock-pin ECO on the first pass's routed result, for what its route left
+# Only slew sizing and repeaters act: setup and hold are repaired only below 0 ps, and no port register is over the aim.
+# Run top-15-skew's first pass left one pin at 0.331 ns against 0.32 ns at SS (_47029_/A2, at the end of a 150 um net).
+$(K)/6_skew2.md5: FORCE $(K)/6_skew.odb
+	$(call stamp,$(K)/6_skew.odb $(K)/6_skew.spef $(TILE_VIEW_FILES) $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/clamps.tcl flow/top/eco_common.tcl flow/top/skew_eco.tcl,$(ASAP7_VTS) pass=2)
+
+$(K)/6_skew2.odb: $(K)/6_skew2.md5
+	@echo "== top clock-pin ECO, second pass"
+	@find $(K)/6_skew2_access.txt ! -newer $(K)/6_skew2.md5 -delete 2>/dev/null || true
+	@for attempt in 1 2 3 4 5; do \
+	  $(TOP_ENV) SKEW_FROM=6_skew SKEW_OUT=6_skew2 SKEW_SETUP_MARGIN_PS=0 SKEW_HOLD_MARGIN_PS=0 $(TIMED) $(TOP_OPENROAD) \
+	    -log $(K)/logs/6_skew2_$$attempt.log flow/top/skew_eco.tcl; status=$$?; \
+	  test $$status -eq 3 || exit $$status; \
+	  echo "top clock-pin ECO, second pass: attempt $$attempt stopped on pins without access, named in 6_skew2_access.txt"; \
+	done; echo "top clock-pin ECO, second pass: five attempts stopped on pins without access"; exit 1
+
+# extracted timing, netlist and DEF, from the clock-pin ECO's second pass, or another stage's with
+# TOP_FINAL_FROM = 6_skew, 6_vt, 6_eco3, 6_eco2, 6_eco or 6_grid
 # On run top-09-build the first round took hold from -55.8 to -3.5 ps and setup from -122.0 to -131.9 ps (its new
 # buffers' nets routed longer than estimated); its database is the one that sign-off run 04 judged. The second round's
 # routed result (run top-10-eco2) is the one that sign-off run 05 judged: setup -24.4 ps, hold -12.1 ps. The third
 # round is run top-11-eco3.
-TOP_FINAL_FROM ?= 6_skew
+TOP_FINAL_FROM ?= 6_skew2
 $(K)/final.md5: FORCE $(K)/$(TOP_FINAL_FROM).odb
 	$(call stamp,$(K)/$(TOP_FINAL_FROM).odb $(TOP_SDC) flow/common/setup.tcl flow/common/extract.tcl flow/top/final.tcl,$(ASAP7_VTS) from=$(TOP_FINAL_FROM))
 
@@ -264,6 +280,7 @@ top-eco: $(K)/6_eco.odb
 top-eco2: $(K)/6_eco2.odb
 top-eco3: $(K)/6_eco3.odb
 top-skew: $(K)/6_skew.odb
+top-skew2: $(K)/6_skew2.odb
 top-vt: $(K)/6_vt.odb
 top-final: $(K)/final.gds $(K)/reports/final.png
 

@@ -1,5 +1,6 @@
 # Top clock-pin ECO on a routed round's database: late port registers are clocked from an earlier branch of their clock
-# SKEW_FROM names the routed database and its extraction (6_vt by default); the stage writes 6_skew.odb and 6_skew.spef.
+# SKEW_FROM names the routed database and its extraction (6_vt by default); the stage writes 6_skew.odb and 6_skew.spef
+# (SKEW_OUT).
 # Sign-off holds the registers on port paths within 5% of the period of their clock's mean arrival at each corner. The
 # tree gives each tile's neighbourhood a branch that is aligned to the tile's own registers (clk_local_T), so a port
 # register placed on such a branch, as a tile's iso_n_tile register can be, is clocked as late as the tile's registers.
@@ -19,7 +20,7 @@ set skew_from [expr {[info exists ::env(SKEW_FROM)] ? $::env(SKEW_FROM) : "6_vt"
 set skew_aim_pct [expr {[info exists ::env(SKEW_AIM_PCT)] ? $::env(SKEW_AIM_PCT) : 3.4}]
 # a candidate net has a pin or its driver within this distance of the register (um)
 set skew_reach_um [expr {[info exists ::env(SKEW_REACH_UM)] ? $::env(SKEW_REACH_UM) : 60.0}]
-set eco_out 6_skew
+set eco_out [expr {[info exists ::env(SKEW_OUT)] ? $::env(SKEW_OUT) : "6_skew"}]
 open_checkpoint $::env(BUILD_DIR)/$skew_from.odb
 set views $::env(VIEWS_DIR)
 set ram_lib $kit/lib/NLDM/fakeram_256x64.lib
@@ -357,7 +358,8 @@ read_constraints $::env(TOP_SDC) flow
 unset_case_analysis [get_ports {scan_en test_mode}]
 hold_tile_outputs 1
 puts [format "skew_eco: hold before repair %.1f ps at FF" [sta::worst_slack -min -corner FF]]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set hold_margin [expr {[info exists ::env(SKEW_HOLD_MARGIN_PS)] ? $::env(SKEW_HOLD_MARGIN_PS) : 5.0}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 puts [format "skew_eco: hold after repair %.1f ps at FF" [sta::worst_slack -min -corner FF]]
 hold_tile_outputs 0
 restore_clamp_inputs
