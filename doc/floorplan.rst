@@ -1046,12 +1046,18 @@ tile's final database (``build/dre_tile/final.odb``) by default. The later
 stages are ``top-cts`` (``5_cts.odb``), ``top-groute`` (``6_groute.odb``),
 ``top-route`` (``6_route.odb``), ``top-grid`` (``6_grid.odb``, the grid ECO
 above), ``top-eco`` (``6_eco.odb``, slew, setup and hold repair on the
-routed database, with its nets routed again), ``top-skew`` (``6_skew.odb``,
-which moves the clock pin of each port register that is clocked more than
-30 ps after its clock's mean at SS to the nearest net of the same clock whose
-sinks arrive near the mean, and routes both nets again), ``top-vt``
-(``6_vt.odb``, threshold-voltage swaps on the routed database and extraction
-of ``top-skew``, which change no wire) and ``top-final`` (``final.odb``, ``final.v``, ``final.spef``
-and ``final.gds`` with the tile's GDS merged in), which reads ``6_vt.odb``
-unless ``TOP_FINAL_FROM`` names another stage. ``top-eco2`` and ``top-eco3``
-are further repair rounds, which the current build does not use.
+routed database, with its nets routed again), ``top-vt`` (``6_vt.odb``,
+threshold-voltage swaps on round 1's routed database and extraction, which
+change no wire), ``top-skew`` (``6_skew.odb``, on the Vt ECO's database and
+its extraction ``6_vt.spef``), ``top-skew2`` (``6_skew2.odb``, a second pass
+of the same stage on the first pass's routed result) and ``top-final``
+(``final.odb``, ``final.v``, ``final.spef`` and ``final.gds`` with the tile's
+GDS merged in), which reads ``6_skew2.odb`` unless ``TOP_FINAL_FROM`` names
+another stage. The clock-pin stage moves the clock pin of each port register
+that is clocked more than 30 ps after its clock's mean at SS to the nearest
+net of the same clock whose sinks arrive near the mean, and clocks earlier a
+register that launches a setup miss where its inputs and its hold paths
+leave room. It also sizes up the drivers of edges over the slew limit, puts
+a repeater halfway along each net that sizing cannot bring under it, and
+repairs hold, and it routes every changed net again. ``top-eco2`` and
+``top-eco3`` are further repair rounds, which the current build does not use.

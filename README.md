@@ -259,7 +259,7 @@ place.
 | `make ci` | The landing checks (the project's test command, run by `.ci/run`) |
 | `make tile-synth`, `tile-floorplan`, `tile-pdn`, `tile-gplace`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-resize`, `tile-hold`, `tile-final` | Tile flow by stage, each restarting from the last checkpoint whose inputs are unchanged; the tile routes its signals on M2 to M5; `tile-eco` swaps Vts on the routed tile's SPEF, `tile-resize` swaps the clock buffers above late port registers to SLVT, upsizes SLVT drivers of slow transitions, splits the loads of a SLVT BUFx24 over SLVT BUFx6f buffers, and routes their nets and the scan-enable nets again, a second Vt round follows on the resized tile's SPEF (`7_eco2`), `tile-hold` adds hold buffers and routes their nets, and `tile-final` fills, extracts, writes the netlist, DEF, SPEF and GDS |
 | `make tile-views` | LEF and Liberty (SS, TT, FF, each in a session of its own) of the routed tile for the top |
-| `make top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-grid`, `top-eco`, `top-vt`, `top-final` | Top flow by stage; `top-grid` brings a routed database's grid to the grid stage's (it cuts M6 and M7 straps back from the tiles, and draws the wide M8 below the spine), `top-eco` is the timing ECO round on the routed database (its nets routed again), `top-eco-route` routes and times it again from the checkpoint that it writes before detailed routing, `top-vt` swaps threshold voltages on its routed database with no wire changed (`VT_FROM`, default `6_eco`), and `top-final` reads `6_vt`, or another stage with `TOP_FINAL_FROM`. `top-eco2`, `top-eco3` and `top-eco2-route` are the further rounds of run top-11-eco3, which the current build does not use |
+| `make top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-cts`, `top-groute`, `top-route`, `top-grid`, `top-eco`, `top-vt`, `top-skew`, `top-skew2`, `top-final` | Top flow by stage; `top-grid` brings a routed database's grid to the grid stage's (it cuts M6 and M7 straps back from the tiles, and draws the wide M8 below the spine), `top-eco` is the timing ECO round on the routed database (its nets routed again), `top-eco-route` routes and times it again from the checkpoint that it writes before detailed routing, `top-vt` swaps threshold voltages on its routed database with no wire changed (`VT_FROM`, default `6_eco`), `top-skew` moves the clock pins of late port registers and of registers that launch setup misses to other nets of their clock, sizes up or repeats the drivers of slow edges and repairs hold, on the Vt ECO's database, with the changed nets routed again, `top-skew2` is a second pass of it on its own routed result, and `top-final` reads `6_skew2`, or another stage with `TOP_FINAL_FROM`. `top-eco2`, `top-eco3` and `top-eco2-route` are the further rounds of run top-11-eco3, which the current build does not use |
 | `make tile-signoff`, `top-signoff` | The whole `signoff` run of one level |
 | `make own-checks`, `own-checks-test` | The project's own checks on the final databases and netlists, and each on its bad input |
 | `make scan-sim`, `xcheck`, `power-sim`, `upf-check`, `flat-sta` | One own check; each has a `-test` target |
