@@ -10,36 +10,19 @@ block in the chip, connect it and time it. The ports and their protocols are
 specified in the interface document (Kuching-DRE interface).
 
 The hand-off is the layout of the current sources, the tile of run
-tile-13-skew and the top of run top-14-build. The tile is signed off (tile
-sign-off run 09, and run 10 with ``--release``). After routing, the top
-went through the grid ECO, one timing ECO round with its nets routed again,
-a Vt ECO that changes no wire, and the final stage. **The top of run
-top-14-build is not signed off.** Top sign-off run 08 on it ends in
-``SIGNOFF FAIL``, and three of its checks miss:
+tile-13-skew and the top of run top-15-skew. Both levels are signed off. The
+tile passes tile sign-off run 09, and run 10 with ``--release``. The top
+passes top sign-off run 09, which ends in ``SIGNOFF PASS`` with 30 checks
+passed and none failed. After routing, the top went through the grid ECO,
+one timing ECO round with its nets routed again, a Vt ECO that changes no
+wire, two passes of a clock-pin ECO, and the final stage. The clock-pin ECO
+moved the clock pins of tile 6's and tile 7's ``iso_n_tile`` registers and
+of the shared enable register of the tile clock gates to other nets of
+``clk``, sized up slow drivers, added repeaters and hold buffers, and routed
+the changed nets again.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-     - Limit
-   * - ``slack``
-     - Setup -2.0 ps at SS in ``func`` and ``tiles_off`` on one of 20,789
-       endpoints, the enable of ``gen_tile_clock[3].u_clock_gate``
-     - 0 ps
-   * - ``clocks``
-     - Port skew of ``clk`` in ``func`` 103.2, 100.0 and 97.2 ps at SS, TT
-       and FF, on tile 6's ``iso_n_tile`` register
-       (``u_spine_v.gen_tile[2].u_clamp``)
-     - 44.4 ps
-   * - ``electrical``
-     - 15 pins over the slew limit at SS and 8 at TT and FF, the worst
-       ``place13979/A`` at 0.517 ns at SS
-     - 0.32 ns
-
-Every other check of that run passes. Figures below name the run that
-measured them, and ``make handoff`` writes the views again from whatever
-databases the build folder holds.
+Figures below name the run that measured them, and ``make handoff`` writes
+the views again from whatever databases the build folder holds.
 
 Hand-off views
 --------------
@@ -98,10 +81,10 @@ was built with if it is not ``build/views``.
      - Results of the power-down simulation (``make power-sim``) on the
        synthesized top and on both final netlists
 
-The clamp check passes on the final netlist of run top-14-build. All 938 tile
+The clamp check passes on the final netlist of run top-15-skew. All 938 tile
 output bits pass a clamp, and each tile's clamps take ``iso_n`` through a
 register of their own. The power-down simulation passes on the synthesized
-top and on the final netlists of runs tile-13-skew and top-14-build. It
+top and on the final netlists of runs tile-13-skew and top-15-skew. It
 switches VDD_SW off with four rows accepted, sees no unknown value past the
 clamps, and checks the rows after power-up against the reference model.
 
@@ -136,7 +119,7 @@ block has no cell, wire or via in it. The L covers 128,246 um2.
 The GDS has the die on layer 235/0 as the whole bounding box. The stream-out
 also writes the DEF's placement blockages on layer 31/0, which is the notch
 and the three gaps between tiles 0 to 3. Apart from those two, the GDS of run
-top-14-build has no shape in the notch. Drop layer 31/0, and take the block's
+top-15-skew has no shape in the notch. Drop layer 31/0, and take the block's
 boundary as the L, when you merge the GDS into the chip. The block uses M1 to
 M9. The top's signals route on M2 to M7, and only on M6 and M7 over the
 tiles, whose own signals stay on M2 to M5. The grid reaches M9 over the whole
@@ -151,7 +134,7 @@ corner, so the chip reaches them from the notch side. The streams and
 power handshake, resets and test ports leave sideways on M4 from the
 vertical arm. The chip must keep a routing corridor into that corner of the
 notch clear of the DRAM controller. The tables of this section and the next
-are measured on the top's ``final.odb`` (run top-14-build) by ``make
+are measured on the top's ``final.odb`` (run top-15-skew) by ``make
 integration-tables``, and the place of each pin is in
 ``kuching_dre_pins.csv``.
 
@@ -386,7 +369,7 @@ the chip. The supply pins are the block's M9 straps.
      - 112 on M9
      - 0
      - 2
-     - 52,178
+     - 52,259
    * - VDD_SW
      - 12
      - 137 on M9
@@ -398,7 +381,7 @@ the chip. The supply pins are the block's M9 straps.
      - 148 on M9
      - 8
      - 2
-     - 52,178
+     - 52,259
 
 .. supply table end
 
@@ -435,13 +418,13 @@ At full rate a tile draws 10.19 mW at TT (tile sign-off run 09, run
 tile-13-skew). That is the testbench run ``full_rate``, in which windows
 follow back to back and every byte is kept, so VDD_SW carries about 81.5 mW
 for the eight tiles. The top draws 107.4 mW at TT on the bench run
-``workload`` in top sign-off run 08, of which 89.4 mW are the tiles and SRAMs
+``workload`` in top sign-off run 09, of which 89.4 mW are the tiles and SRAMs
 counted as macros, so its own cells draw about 18.0 mW on VDD. Sign-off
 counts each tile at the 10.19 mW above and each SRAM at 4 mW in all (its
 Liberty's 3.25 mW plus 0.75 mW). The SRAM figure is an estimate, because the
 PDK has only an abstract model of the SRAM.
 
-With those loads, top sign-off run 08 reads the following static drop,
+With those loads, top sign-off run 09 reads the following static drop,
 against the top's share of 1.6%.
 
 .. list-table::
@@ -487,7 +470,7 @@ The board switches VDD_SW through a four-phase handshake with the block.
    load the tables again.
 
 In the power-down simulation on the final netlists of runs tile-13-skew and
-top-14-build, ``pwr_off_ack`` rose 185 cycles after ``pwr_off_req`` with four
+top-15-skew, ``pwr_off_ack`` rose 185 cycles after ``pwr_off_req`` with four
 rows to drain, and ``pwr_tiles_ready`` rose 22 cycles after ``pwr_off_req``
 fell.
 
@@ -510,8 +493,8 @@ Clocks and port budgets
 edge. In scan shift both run at 5.0 ns from their own ports. Each clock is
 buffered inside the block, so its registers see it one insertion delay after
 the pin. The delays below are the mean register clock arrival. The top's
-figures were measured by top sign-off run 08 on the final database of run
-top-14-build, and the ``kuching_dre_clocks.csv`` of the hand-off gives the
+figures were measured by top sign-off run 09 on the final database of run
+top-15-skew, and the ``kuching_dre_clocks.csv`` of the hand-off gives the
 same figures. The tile's figures are from tile sign-off run 09 (run
 tile-13-skew) and assume a ``BUFx2_ASAP7_75t_R`` driving its ``clk`` pin, as
 its constraints do.
@@ -524,9 +507,9 @@ its constraints do.
      - TT
      - FF
    * - ``clk`` of the top, from the port
-     - 682.6 ps
-     - 516.2 ps
-     - 418.8 ps
+     - 682.5 ps
+     - 516.1 ps
+     - 418.7 ps
    * - ``reg_clk`` of the top, from the port
      - 155.8 ps
      - 110.2 ps
@@ -539,11 +522,13 @@ its constraints do.
 The top's tree was aligned at SS only, on the tile latency of the tile
 views (292.8 ps). The views read it on the tile's final SPEF with a 115.9 ps
 edge at the tile's clock pin, an edge that flat timing measured on the data
-of top sign-off run 04 and that was not measured again on this layout. At
-the tree stage of run top-14-build the tile clock pins were reached at 379.5
-to 402.5 ps and the top's registers at a mean of 688.6 ps, so the tiles'
-registers are clocked between about 16 ps before and 7 ps after the top's
-mean at SS.
+of top sign-off run 04 and that was not measured again on this layout. The
+top of run top-15-skew keeps the clock tree of the tree stage of run
+top-14-build. There, on placement estimates, the tile clock pins were reached
+at 379.5 to 402.5 ps and the top's registers at a mean of 688.6 ps, so the
+tiles' registers are clocked between about 16 ps before and 7 ps after the
+top's mean at SS. The arrival at the tile clock pins was not measured on the
+routed layout of run top-15-skew.
 
 Every port budget counts from the mean register clock arrival, not from the
 clock pin. An input budget of 400 ps means that the chip's data may reach the
@@ -608,9 +593,8 @@ can first be seen there, and that path is bounded to one ``reg_clk`` period.
 Neither crossing has a hold check. In ``tiles_off`` the tile clock gates and
 the clamps are held closed.
 
-Top sign-off run 08 (run top-14-build) read the following results at the
-ports. The setup and port skew misses of ``func`` are given at the start of
-this document.
+Top sign-off run 09 (run top-15-skew) read the following timing and clock
+results.
 
 .. list-table::
    :header-rows: 1
@@ -618,18 +602,23 @@ this document.
    * - Check
      - Result
    * - Setup, ``func`` and ``tiles_off``, SS
-     - Outputs +22.7 ps in ``func``, worst ``scan_out[22]`` from tile 3's
-       ``iso_n_tile`` register, and +189.8 ps in ``tiles_off``
+     - +3.2 ps on the enable of ``gen_tile_clock[3].u_clock_gate`` in both
+       modes. Outputs +19.8 ps in ``func``, worst ``scan_out[22]`` from tile
+       3's ``iso_n_tile`` register, and +186.9 ps in ``tiles_off``
    * - Hold, every mode, FF
-     - +4.0 ps (an internal path), outputs +42.0 ps
+     - +4.6 ps (an internal path), outputs +41.9 ps
    * - Setup, ``shift``, SS
      - +1,728 ps
+   * - Port register skew, ``clk``, ``func``
+     - 18.4, 22.4 and 36.1 ps at SS, TT and FF against 44.4 ps
    * - Port register skew, ``clk``, ``tiles_off``
-     - 18.5, 14.4 and 15.2 ps at SS, TT and FF against 44.4 ps
+     - 18.4, 14.5 and 15.3 ps at SS, TT and FF against 44.4 ps
    * - Port register skew, ``reg_clk``
-     - 39.8 ps at SS against 200 ps
+     - 39.9 ps at SS against 200 ps
    * - Clock pin slew, TT
      - 47.2 ps against 60 ps
+   * - Signal slew, every mode and corner
+     - No pin over 0.32 ns, worst 0.313 ns at SS
 
 Its crossing check passes in ``func`` and ``tiles_off``. Every crossing has
 an entry, and every register clock pin that can switch takes a clock of the
@@ -703,7 +692,7 @@ once per flip-flop.
 
 Chain 4 of the top ends in its run of ``reg_clk`` flip-flops, behind a
 ``DLLx1`` lockup latch clocked by ``clk``. The lengths are those of the final
-netlists of runs tile-13-skew and top-14-build, on which ``make scan-sim``
+netlists of runs tile-13-skew and top-15-skew, on which ``make scan-sim``
 shifts a random stream through every chain intact (47 of 47 chains).
 
 To shift, set ``scan_en`` and ``test_mode`` to 1 and run ``clk`` and
@@ -740,7 +729,7 @@ The block deviates from the requirements as follows.
 * ``NSTATES`` is 20, not the planned 16, within the accepted range of 12 to
   20.
 * The top has 33,798 cells of its own after synthesis (top sign-off run
-  08), against an estimate of 17,000 and under the ceiling of 34,000.
+  09), against an estimate of 17,000 and under the ceiling of 34,000.
 * Each level was extracted alone, so no timing run holds the coupling
   between a top wire on M6 or M7 and the tile's wires below it. With every
   free M6 and M7 track over the tile of run tile-13-skew filled by floating
@@ -749,6 +738,6 @@ The block deviates from the requirements as follows.
   against +7.22 ps. With the fill's capacitance counted twice, as for a
   neighbour switching against the tile wire, setup reads -0.94 ps.
 * Sign-off's DRC of the top draws a sample of windows, not the whole die
-  (621 of 3,102 windows in top sign-off run 08).
+  (621 of 3,102 windows in top sign-off run 09).
 * The hand-off has no LEF or Liberty of the top itself. The chip must take
   the block from its GDS, netlist, SPEF and SDC.

@@ -284,3 +284,11 @@ Overflow is from global routing.
      - 61 congested gcells at global route; 0 router markers after round 1
      - pass (sign-off run 08)
      - not measured
+   * - top-15-skew
+     - Round 1 on placement estimates (trial, not used); then the clock-pin ECO in two passes on run top-14-build's Vt ECO database, each routed again, final stage and GDS; sign-off run 09 passes
+     - +3.2 ps (sign-off run 09, func, SS; -72.7 ps for the trial round 1, -2.0 ps before the clock-pin ECO)
+     - 0
+     - +4.6 ps (sign-off run 09, FF; -17.9 ps for the trial round 1)
+     - 0 router markers after each pass
+     - pass (sign-off run 09)
+     - not measured

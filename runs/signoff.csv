@@ -17,16 +17,16 @@ kuching_dre,bench_gap_bytes_per_kcycle,7784
 kuching_dre,bench_input_stall_cycles,0
 kuching_dre,bench_sparse_capacity_beats,99
 kuching_dre,bench_stall_capacity_beats,194
-kuching_dre,cell_area_um2,7797.57
+kuching_dre,cell_area_um2,7805.46
 kuching_dre,core_area_um2,304057
 kuching_dre,die_area_um2,306681
 kuching_dre,excepted_endpoints,468
 kuching_dre,exceptions,14
-kuching_dre,hold_slack_ns,0.004014
+kuching_dre,hold_slack_ns,0.00457
 kuching_dre,max_delays_ns,12.996
 kuching_dre,period_ns,0.888
-kuching_dre,power_mw,107.427
-kuching_dre,setup_slack_ns,-0.002046
+kuching_dre,power_mw,107.429
+kuching_dre,setup_slack_ns,0.003235
 kuching_dre,synth_cells,33798
 kuching_dre,timed_endpoints,60852
-kuching_dre,wire_length_um,673981
+kuching_dre,wire_length_um,673851

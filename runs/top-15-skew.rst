@@ -114,3 +114,44 @@ passes (352, 327, 326, 5 and 0 markers) and the stage 3,131 s, with a 31.0
 GB peak. Most of that time is the router's full passes over the die, even
 for two nets. On its own extraction the stage reads func setup +3.2 ps at
 SS and hold +4.6 ps at FF.
+
+Final stage and sign-off
+------------------------
+
+``make top-final`` (``TOP_FINAL_FROM=6_skew2``, 256 s) read func and
+tiles_off setup +3.2 ps at SS, hold +4.6 ps at FF and shift setup
++1,728.1 ps, with no pin over the slew limit. The GDS merge and the picture
+in the README followed.
+
+Top sign-off run 09 (``runs/signoff-top-09.rst``) ends in ``SIGNOFF PASS
+kuching_dre: 30 passed``. Port skew of ``clk`` reads 18.4, 22.4 and 36.1 ps
+at SS, TT and FF against 44.4 ps, and the worst slew at SS 0.313 ns.
+``make flat-sta`` on its folder ends in ``FLAT STA PASS`` (func setup
++3.2 ps, hold +4.6 ps). The own checks on the final netlists pass: tile
+floorplan, channels, grid rows, clamps, SLVT share, UPF, scan shift,
+four-state reset and power-down simulations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off run 08 (top-14-build)
+     - Sign-off run 09 (this run)
+   * - Setup, func, SS
+     - -2.0 ps
+     - +3.2 ps
+   * - Hold, FF
+     - +4.0 ps
+     - +4.6 ps
+   * - Port skew of ``clk``, SS
+     - 103.2 ps
+     - 18.4 ps
+   * - Pins over 0.32 ns at SS
+     - 15
+     - 0
+
+Left unchecked: whether the clock-pin stage's port-register query, which
+finds 298 registers for ``clk`` where sign-off counts 247, would miss a
+register that sign-off counts. Its mean (727 ps in the flow, with the late
+derate) is not sign-off's (682.5 ps, without it), so its 30 ps aim is only a
+guide; sign-off's own figure is the one above.
