@@ -149,7 +149,7 @@ recorded in `runs/signoff.csv`, and each run has a record in `runs/`.
 | One idle cycle after each 288-byte row | 7784 of 7784 offered (`gap_bytes_per_kcycle`) | testbench run `rate_gap` |
 | Carry update in one cycle, true start back within 11 cycles | 10 cycles (RTL structure, tile assertion on every window) | `doc/specification.rst`, "Cycle budget" |
 | Tile about 26,000 cells, `NSTATES` 12 to 20 | 28,238 synthesized at `NSTATES` 20 (run tile-09-rebuild), 30,171 routed (without fill and taps, run tile-10-resize) | tile synthesis and run tile-10-resize |
-| Top about 17,000 cells of its own, ceiling 34,000 | 33,815 synthesized as sign-off counts them (33,825 in the flow's report, which counts the 8 tiles and 2 SRAMs; over the estimate, under the ceiling), 48,542 routed (fill and taps left out) in run top-07-grid, 53,882 in run top-11-eco3's final netlist, 52,188 in run top-14-build's, 52,269 in run top-15-skew's (52,259 placed cells as sign-off run 09 counts them) | synthesis of run top-06-route, runs top-07-grid, top-11-eco3, top-14-build and top-15-skew (`final_cells.rpt`) |
+| Top about 17,000 cells of its own, ceiling 34,000 | 33,798 synthesized from the current sources as sign-off run 09 counts them; 33,815 in run top-06-route (33,825 in the flow's report, which counts the 8 tiles and 2 SRAMs; over the estimate, under the ceiling), 48,542 routed (fill and taps left out) in run top-07-grid, 53,882 in run top-11-eco3's final netlist, 52,188 in run top-14-build's, 52,269 in run top-15-skew's (52,259 placed cells as sign-off run 09 counts them) | synthesis of run top-06-route, runs top-07-grid, top-11-eco3, top-14-build and top-15-skew (`final_cells.rpt`) |
 | SLVT at most 28% of cells | tile 3.5% of 30,433 cells (run tile-13-skew), top 6.9% of 52,269 (run top-15-skew; 6.9% of 52,188 in run top-14-build), fill and taps left out; 3.2% and 4.8% in runs tile-10-resize and top-11-eco3 | `flow/common/cell_report.py` on both `final.v` |
 | Tile utilization 58% | 56.4% routed (5,173.2 um2 of cells and taps in 9,177 um2, run tile-10-resize); 56.6% (5,193.8 um2) in run tile-13-skew; within the final band of 56 to 60% | floorplan check on the tile's `final.odb` (`scripts/check_floorplan.tcl`), also its pins, layers and 5 chains of 1,371 or 1,372 |
 | Channels between tiles at most 12 um | 2.16 um (tiles 0 to 3), 10.8 um (tiles 4 to 7) | `scripts/check_channels.tcl` on the top's `final.odb` (runs top-11-eco3, top-14-build and top-15-skew) |
